@@ -7,15 +7,16 @@ import time
 
 import pya
 
-# Fill layers: drawing layer, filler datatype, shape size, spacing between shapes, distance to drawn shapes (um)
+# Fill layers: drawn layer, filler datatype, shape sizes (largest first), spacing between shapes, distance to drawn
+# shapes (um)
 METALS = [
-    ("Metal1", 8, 5.0, 2.0, 1.2, 1.5),
-    ("Metal2", 10, 5.0, 2.0, 1.2, 1.5),
-    ("Metal3", 30, 5.0, 2.0, 1.2, 2.0),
-    ("Metal4", 50, 5.0, 2.0, 1.2, 2.0),
-    ("Metal5", 67, 5.0, 2.0, 1.2, 2.0),
-    ("TopMetal1", 126, 5.0, 10.0, 3.05, 3.05),
-    ("TopMetal2", 134, 5.0, 10.0, 3.05, 3.05),
+    ("Metal1", 8, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
+    ("Metal2", 10, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
+    ("Metal3", 30, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
+    ("Metal4", 50, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
+    ("Metal5", 67, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
+    ("TopMetal1", 126, [(5.0, 10.0)], 3.05, 3.05),
+    ("TopMetal2", 134, [(5.0, 10.0)], 3.05, 3.05),
 ]
 ACTIV = 1
 GATPOLY = 5
@@ -93,45 +94,53 @@ for x in range(die.left, die.right, tile):
 report(f"{len(tiles)} tiles of {TILE:.0f} um")
 
 # Fill the metals
-# The fill cells keep their pitch from the die origin in every tile, so shapes of neighbouring tiles never crowd.
-# Metal1 is filled only outside the cells and channels, whose rails and cell shapes already hold its density, so
-# only the top's own wires count there. Above Metal1 the channels' wires count too, one level down, while the
-# standard cells draw nothing there.
-for name, layer, width, height, space, distance in METALS:
+# Each tile is filled with the largest shape first, and what is left over, kept one spacing away from the placed
+# shapes, with the smaller ones. Tiles keep half a spacing from their edges, so shapes of neighbouring tiles never
+# merge into one wider than the kit allows. Metal1 is filled only outside the cells and channels, whose rails and cell
+# shapes already hold its density. Above Metal1 the keep-out reads two levels down, because the channels' vias are
+# cells of their own.
+for name, layer, sizes, space, distance in METALS:
     index = layout.layer(layer, 0)
-    cell = make_fill_cell(f"fill_{name}", [(layer, pya.Box(0, 0, int(width / dbu), int(height / dbu)))])
-    pitch_x = int(round((width + space) / dbu))
-    pitch_y = int(round((height + space) / dbu))
-    fc_box = pya.Box(0, 0, pitch_x, pitch_y)
+    cells_by_size = []
+    for width, height in sizes:
+        cell = make_fill_cell(f"fill_{name}_{width:g}x{height:g}", [(layer, pya.Box(0, 0, int(width / dbu), int(height / dbu)))])
+        fc_box = pya.Box(0, 0, int(round((width + space) / dbu)), int(round((height + space) / dbu)))
+        cells_by_size.append((cell, fc_box))
+    margin_vector = pya.Vector(int(round(space / dbu)), int(round(space / dbu)))
+    half_space = int(round(space / 2 / dbu))
     outlines = macros + cells if name == "Metal1" else macros
     outline_keepout = outlines.sized(int(distance / dbu))
+    depth = 1 if name == "Metal1" else 2
     started = time.time()
-    for number, window in enumerate(tiles):
-        window_region = (pya.Region(window) & area) - outline_keepout
+    for window in tiles:
+        window_region = (pya.Region(window.enlarged(-half_space, -half_space)) & area) - outline_keepout
         if window_region.is_empty():
             continue
-        depth = 0 if name == "Metal1" else 1
         keepout = drawn(index, window.enlarged(reach, reach), depth).sized(int(distance / dbu))
         region = window_region - keepout
-        if region.is_empty():
-            continue
-        origin = pya.Point((window.left // pitch_x) * pitch_x, (window.bottom // pitch_y) * pitch_y)
-        top.fill_region(region, cell.cell_index(), fc_box, origin, None, pya.Vector(), None)
+        for cell, fc_box in cells_by_size:
+            if region.is_empty():
+                break
+            remaining = pya.Region()
+            top.fill_region(region, cell.cell_index(), fc_box, None, remaining, margin_vector, None)
+            region = remaining
     report(f"{name}: filled in {time.time() - started:.0f} s")
 
 # Fill Activ and GatPoly outside the cells
-# One fill cell holds a 4 um Activ square and a GatPoly bar 1.1 um above it, so both keep their spacing to each other.
+# One fill cell holds a 5 um Activ square and a 5 x 2 um GatPoly bar 1.1 um above it, so both keep their spacing to
+# each other, and the next row starts 1.1 um above the bar.
 cell = make_fill_cell("fill_ActivGatPoly", [
-    (ACTIV, pya.Box(0, 0, int(4.0 / dbu), int(4.0 / dbu))),
-    (GATPOLY, pya.Box(0, int(5.1 / dbu), int(4.0 / dbu), int(6.3 / dbu))),
+    (ACTIV, pya.Box(0, 0, int(5.0 / dbu), int(5.0 / dbu))),
+    (GATPOLY, pya.Box(0, int(6.1 / dbu), int(5.0 / dbu), int(8.1 / dbu))),
 ])
-fc_box = pya.Box(0, 0, int(round(5.2 / dbu)), int(round(7.4 / dbu)))
+fc_box = pya.Box(0, 0, int(round(6.0 / dbu)), int(round(9.2 / dbu)))
 front_keepout = (cells + macros).sized(int(1.5 / dbu))
 activ = layout.layer(ACTIV, 0)
 gatpoly = layout.layer(GATPOLY, 0)
 nwell = layout.layer(NWELL, 0)
+half_space = int(round(0.55 / dbu))
 for window in tiles:
-    window_region = pya.Region(window) & area
+    window_region = pya.Region(window.enlarged(-half_space, -half_space)) & area
     if window_region.is_empty():
         continue
     wide = window.enlarged(reach, reach)
@@ -139,11 +148,10 @@ for window in tiles:
     if region.is_empty():
         continue
     keepout = (drawn(activ, wide, 0) + drawn(gatpoly, wide, 0)).sized(int(1.1 / dbu))
-    region -= keepout + drawn(nwell, wide, 0).sized(int(1.0 / dbu))
+    region -= keepout + drawn(nwell, wide, 0).sized(int(1.1 / dbu))
     if region.is_empty():
         continue
-    origin = pya.Point((window.left // fc_box.width()) * fc_box.width(), (window.bottom // fc_box.height()) * fc_box.height())
-    top.fill_region(region, cell.cell_index(), fc_box, origin, None, pya.Vector(), None)
+    top.fill_region(region, cell.cell_index(), fc_box, None, None, pya.Vector(), None)
 report("Activ and GatPoly: filled")
 
 
