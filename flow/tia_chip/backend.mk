@@ -8,7 +8,7 @@ CHIP_RUN = $(CHIP_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 # Build the clock trees
 chip-cts: chip-place
 	@$(STAGE) chip-cts $(CHIP_BUILD)/stamps/cts $(CHIP_BUILD)/logs/cts.log \
-	  $(CHIP_BUILD)/place.odb $(CHIP_TIMED) flow/tia_chip/cts.tcl -- \
+	  $(CHIP_BUILD)/place.odb $(CHIP_TIMED) flow/tia_chip/cts.tcl flow/tia_chip/detours.tcl -- \
 	  $(CHIP_RUN) flow/tia_chip/cts.tcl
 	@grep -h "^core_clk \|registers: \|from the mux\|from its clock" $(CHIP_BUILD)/logs/cts.log
 

@@ -80,16 +80,70 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock nets with a tree: [join $tree_nets {, }]"
 
+# Split each clock net by zone
+# A tree across the whole core sends its branches over the partitions, and the routed branches then go around them
+# through the side channels: route 2 had 1 ns hops on single buffers and 1.9 ns of spread at the registers. Each
+# zone (the spine and the south band) gets a tree of its own below a zone buffer at its sinks' centre, and the
+# zone buffers are joined around the partitions by repeater chains and then lined up with delay.
+source $::env(CHIP_FLOW)/detours.tcl
+set geometry [detour_geometry]
+proc sink_zone {x y} {
+    global geometry
+    set zone [detour_zone $geometry $x $y]
+    if {$zone in {west east inside}} {
+        set zone [expr {$y >= [dict get $geometry lower_top] ? "spine" : "south"}]
+        if {$y >= [dict get $geometry upper_top]} {
+            set zone north
+        }
+    }
+    return $zone
+}
+set zone_nets {}
+set zone_buffers {}
+foreach name $tree_nets {
+    set net [$block findNet $name]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            dict lappend groups [sink_zone $x $y] $iterm
+        }
+    }
+    if {[dict size $groups] < 2} {
+        lappend zone_nets $name
+        continue
+    }
+    set base [regsub -all {[\\/]+} $name _]
+    dict for {zone iterms} $groups {
+        set buffer [odb::dbInst_create $block [$tech_db findMaster sg13g2_buf_16] clkbuf_zone_${base}_$zone]
+        set zone_net [odb::dbNet_create $block ${base}_$zone]
+        $zone_net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $zone_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $zone_net
+        place_near $buffer [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        lappend zone_nets [$zone_net getName]
+        dict lappend zone_buffers $name $buffer
+        puts "zone tree: $name, [llength $iterms] sinks in the $zone zone on [$zone_net getName]"
+    }
+}
+detailed_placement -max_displacement {2000 600}
+
 # Build the trees
 # Leaves take at most eight sinks, because the kit's fanout limit of 8 binds clock nets too.
 set buffer_distance 200
-clock_tree_synthesis -clk_nets [join $tree_nets] \
+clock_tree_synthesis -clk_nets [join $zone_nets] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $buffer_distance -apply_ndr none -no_insertion_delay
-
-# Split long clock wires
-repair_clock_nets -max_wire_length 400
 
 # Drive the tree root from a buffer at the pad
 # The pad itself would drive the long wire to the root buffer at the middle of the sinks, at about 1.3 ns of slew,
@@ -109,6 +163,7 @@ foreach iterm [$root_net getITerms] {
 lassign [$pad_pin getAvgXY] found pad_x pad_y
 set core [$block getCoreArea]
 place_near $root_buffer [expr {[$core xMin] + [ord::microns_to_dbu 60.0]}] $pad_y
+
 detailed_placement -max_displacement {2000 600}
 
 # Time the built tree
@@ -154,6 +209,106 @@ proc register_mean {{pattern *} {clock core_clk}} {
         $mean [lindex $sorted 0] [lindex $sorted end]]
     return $mean
 }
+# Join the zone buffers around the partitions
+set trunk_nets [lmap {name buffers} $zone_buffers {[[lindex $buffers 0] findITerm A] getNet}]
+place_detours $trunk_nets sg13g2_buf_16 clock_detour 0
+foreach inst [$block getInsts] {
+    if {[string match clock_detour_* [$inst getName]]} {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+}
+
+# Split long clock wires
+# This comes after the chains, because its buffers on a straight line across a partition would hide the detour.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+detailed_placement -max_displacement {2000 600}
+estimate_parasitics -placement
+
+# Average a clock's registers in one zone
+proc zone_mean {clock zone} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[sink_zone $x $y] ne $zone} {
+            continue
+        }
+        if {![catch {clock_arrival [get_full_name $pin] $clock} arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Delay a zone buffer by a chain of buffers at its input
+proc delay_zone {buffer count} {
+    global block tech_db
+    set input [$buffer findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    lassign [$buffer getLocation] x y
+    set start [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] [$buffer getName]_delay_*]]
+    for {set index $start} {$index < $start + $count} {incr index} {
+        set delay [odb::dbInst_create $block [$tech_db findMaster sg13g2_buf_2] [$buffer getName]_delay_$index]
+        set net [odb::dbNet_create $block [$buffer getName]_delay_$index]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect $previous
+        [$delay findITerm X] connect $net
+        place_near $delay $x $y
+        set previous $net
+    }
+    $input connect $previous
+}
+
+# Line the zones of each clock up
+# The zone whose registers come earliest gets buffers ahead of its zone buffer, about 0.1 ns each at the slow corner,
+# measured again after each round.
+dict for {name buffers} $zone_buffers {
+    set clocks [get_property [get_pins [[lindex $buffers 0] getName]/A] clocks]
+    if {![llength $clocks]} {
+        puts "zone tree: no clock reaches $name"
+        continue
+    }
+    set clock [get_full_name [lindex $clocks 0]]
+    foreach round {1 2 3} {
+        sta::worst_slack_cmd max
+        set means [dict create]
+        foreach buffer $buffers {
+            set zone [lindex [split [$buffer getName] _] end]
+            set zone_arrival [zone_mean $clock $zone]
+            if {$zone_arrival ne ""} {
+                dict set means $buffer $zone_arrival
+            }
+        }
+        if {[dict size $means] < 2} {
+            break
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set changed 0
+        dict for {buffer zone_arrival} $means {
+            puts [format "zone tree: %s %s registers at %.3f ns, %.3f ns before the latest zone (slow, round %d)" \
+                $clock [$buffer getName] $zone_arrival [expr {$latest - $zone_arrival}] $round]
+            set count [expr {int(round(($latest - $zone_arrival) / 0.1))}]
+            if {$count > 0} {
+                delay_zone $buffer $count
+                set changed 1
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        detailed_placement -max_displacement {2000 600}
+        estimate_parasitics -placement
+    }
+}
+
 sta::worst_slack_cmd max
 set mean [register_mean]
 
@@ -162,7 +317,8 @@ proc tree_candidates {} {
     global block root_net
     set candidates {}
     foreach inst [$block getInsts] {
-        if {![string match clk*_core_clk_core* [$inst getName]] && [$inst getName] ne "core_clock_root"} {
+        set name [$inst getName]
+        if {![string match clk*_core_clk_core* $name] && ![string match clock_detour_* $name] && $name ne "core_clock_root"} {
             continue
         }
         set net [[$inst findITerm X] getNet]
@@ -203,7 +359,7 @@ proc hang_clock_pins {name pins master target reach} {
         foreach candidate [tree_candidates] {
             lassign $candidate tree_net arrival x y
             set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
-            if {$distance > $reach} {
+            if {$distance > $reach || [detour_needed $::geometry $x $y $buffer_x $buffer_y]} {
                 continue
             }
             if {$earliest eq "" || $arrival < [lindex $earliest 2]} {
@@ -246,7 +402,7 @@ set macro_pin_names(result_ram) u_shared/u_result_ram/u_macro/A_CLK
 set channel_arrivals {}
 foreach channel {u_ch0 u_ch1} {
     set target [expr {$mean - $channel_latency}]
-    lappend channel_arrivals [hang_clock_pins $channel [dict get $macro_pins $channel] sg13g2_buf_16 $target 600.0]
+    lappend channel_arrivals [hang_clock_pins $channel [dict get $macro_pins $channel] sg13g2_buf_16 $target 2500.0]
 }
 
 # Clock the link gates early
@@ -262,7 +418,7 @@ foreach {gate clock cycles} {u_hl_gate hl_gclk 0 u_hl_output_gate hl_ogclk 1} {
     set subtree [expr {[register_mean * $clock] - $first_edge - $gate_arrival}]
     $pin disconnect
     set macro_pin_names($gate) $name/CLK
-    hang_clock_pins $gate [list $pin] sg13g2_buf_8 [expr {$mean - $subtree}] 1500.0
+    hang_clock_pins $gate [list $pin] sg13g2_buf_8 [expr {$mean - $subtree}] 2500.0
     puts [format "%s: %.3f ns from its clock pin to its registers" $gate $subtree]
 }
 

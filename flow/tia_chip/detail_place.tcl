@@ -17,11 +17,31 @@ foreach port [get_ports *] {
     set_dont_touch [get_nets [get_full_name $port]]
 }
 
+# Buffer the nets around the partitions
+source $::env(CHIP_FLOW)/detours.tcl
+set block [ord::get_db_block]
+set clock_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {[llength [get_property $pin clocks]]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [sta::sta_to_db_net $net] ne "NULL"} {
+            dict set clock_nets [[sta::sta_to_db_net $net] getName] 1
+        }
+    }
+}
+set signal_nets [lmap net [$block getNets] {
+    expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]
+        && ![dict exists $clock_nets [$net getName]] ? $net : [continue]}
+}]
+puts "detours: [dict size $clock_nets] clock nets left to the tree"
+place_detours $signal_nets sg13g2_buf_4 detour
+
 # Legalize
 # Buffers on pad nets start at the pad pins, up to 100 rows from the nearest row beside a partition, so they may
 # move further than the default allows.
 set displacement {2000 300}
 detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
 
 # Free the test controls for repair
 # The constraints hold scan_en and test_mode constant in every mode, and the resizer leaves a constant net alone,

@@ -10,6 +10,18 @@ set scratch [file dirname $build]/backend_chip
 file mkdir $scratch
 set block [ord::get_db_block]
 
+# Release the repeater chains
+# Their nets are dont_touch only to keep timing repair from removing the buffers, and antenna repair must be able to
+# put diodes on them.
+set released 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match detour_net_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+puts "route: $released repeater chain nets released"
+
 # Route in detail
 # The channel view is the routed partition's own abstract, whose obstructions leave its pins open to the edge.
 # The router stops after its last iteration whether or not it is clean, so the markers are counted below.

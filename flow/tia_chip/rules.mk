@@ -97,7 +97,7 @@ chip-stitch: chip-global
 # Legalize and repair, in func mode and then in capture mode
 chip-place: chip-stitch
 	@$(STAGE) chip-place $(CHIP_BUILD)/stamps/place_func $(CHIP_BUILD)/logs/place.log \
-	  $(CHIP_BUILD)/stitch.odb $(CHIP_TIMED) flow/tia_chip/detail_place.tcl -- \
+	  $(CHIP_BUILD)/stitch.odb $(CHIP_TIMED) flow/tia_chip/detail_place.tcl flow/tia_chip/detours.tcl -- \
 	  $(CHIP_OPENROAD) flow/tia_chip/detail_place.tcl
 	@$(STAGE) chip-place-capture $(CHIP_BUILD)/stamps/place $(CHIP_BUILD)/logs/place_capture.log \
 	  $(CHIP_BUILD)/place_func.odb $(CHIP_TIMED) flow/tia_chip/capture_repair.tcl -- \

@@ -1,0 +1,163 @@
+# Repeaters around the partitions
+
+# Find the partitions and the routing channels beside them
+# The partitions take every routing layer of the top, so a net between the spine and the south band, or between the
+# north pads and the spine, is routed around a partition through the east or west channel. The resizer plans its
+# buffers on a straight line across the partition instead, and legalization then piles them up at both edges, which
+# left single hops of 3 mm (700 fF) on one buffer. These procedures place the repeaters along the channel.
+proc detour_geometry {} {
+    set block [ord::get_db_block]
+    set upper [[find_inst u_ch0] getBBox]
+    set lower [[find_inst u_ch1] getBBox]
+    if {[$upper yMin] < [$lower yMin]} {
+        lassign [list $upper $lower] lower upper
+    }
+    set core [$block getCoreArea]
+    set left [expr {min([$upper xMin], [$lower xMin])}]
+    set right [expr {max([$upper xMax], [$lower xMax])}]
+    return [dict create \
+        left $left right $right \
+        west_x [expr {([$core xMin] + $left) / 2}] east_x [expr {([$core xMax] + $right) / 2}] \
+        upper_bottom [$upper yMin] upper_top [$upper yMax] \
+        lower_bottom [$lower yMin] lower_top [$lower yMax]]
+}
+
+# Name the zone of a point
+proc detour_zone {geometry x y} {
+    dict with geometry {
+        if {$x < $left} {
+            return west
+        }
+        if {$x > $right} {
+            return east
+        }
+        if {$y >= $upper_top} {
+            return north
+        }
+        if {$y >= $lower_top && $y <= $upper_bottom} {
+            return spine
+        }
+        if {$y <= $lower_bottom} {
+            return south
+        }
+    }
+    return inside
+}
+
+# Give the channel end of a zone towards another height
+proc detour_portal {geometry zone y toward} {
+    dict with geometry {
+        switch $zone {
+            north {
+                return $upper_top
+            }
+            spine {
+                return [expr {$toward < $y ? $lower_top : $upper_bottom}]
+            }
+            south {
+                return $lower_bottom
+            }
+        }
+    }
+    return $y
+}
+
+# Tell whether a straight line between two points would cross a partition
+proc detour_needed {geometry x1 y1 x2 y2} {
+    dict with geometry {
+        set inside [expr {($x1 >= $left && $x1 <= $right) || ($x2 >= $left && $x2 <= $right)}]
+        if {!$inside} {
+            return 0
+        }
+        set low [expr {min($y1, $y2)}]
+        set high [expr {max($y1, $y2)}]
+        set margin [ord::microns_to_dbu 20.0]
+        foreach {bottom top} [list $lower_bottom $lower_top $upper_bottom $upper_top] {
+            if {min($high, $top) - max($low, $bottom) > $margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Buffer the nets that must go around a partition
+# Loads across a partition are grouped by the channel and the height at which they leave it, and each group gets a
+# chain of buffers at most 450 um apart from the driver's end of the channel to the loads' end. With keep set, the
+# nets inside a chain are dont_touch, so that timing repair cannot take its buffers out on the strength of the
+# straight-line estimate.
+proc place_detours {nets master prefix {keep 1}} {
+    set block [ord::get_db_block]
+    set geometry [detour_geometry]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set step [ord::microns_to_dbu 450.0]
+    set middle [expr {([dict get $geometry left] + [dict get $geometry right]) / 2}]
+    set count 0
+    set chains 0
+    foreach net $nets {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver [lindex $drivers 0]
+        if {[string match *tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set driver_zone [detour_zone $geometry $driver_x $driver_y]
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {![detour_needed $geometry $driver_x $driver_y $x $y]} {
+                continue
+            }
+            set zone [detour_zone $geometry $x $y]
+            if {$zone in {west east}} {
+                set side $zone
+            } elseif {$driver_zone in {west east}} {
+                set side $driver_zone
+            } else {
+                set side [expr {($driver_x + $x) / 2 < $middle ? "west" : "east"}]
+            }
+            if {$zone in {west east} && $zone ne $side || $driver_zone in {west east} && $driver_zone ne $side} {
+                continue
+            }
+            set start [detour_portal $geometry $driver_zone $driver_y $y]
+            set end [detour_portal $geometry $zone $y $driver_y]
+            if {$zone in {west east}} {
+                set end [expr {$y / [ord::microns_to_dbu 100.0] * [ord::microns_to_dbu 100.0]}]
+            }
+            dict lappend groups [list $side $start $end] $iterm
+        }
+        dict for {key loads} $groups {
+            lassign $key side start end
+            set x [dict get $geometry ${side}_x]
+            set hops [expr {max(1, int(ceil(abs($end - $start) / double($step))))}]
+            set previous $net
+            for {set index 0} {$index <= $hops} {incr index} {
+                set y [expr {$start + ($end - $start) * $index / $hops}]
+                set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$count]
+                set output [odb::dbNet_create $block ${prefix}_net_$count]
+                [$buffer findITerm A] connect $previous
+                [$buffer findITerm X] connect $output
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                if {$keep && $index > 0} {
+                    set_dont_touch [get_nets [$previous getName]]
+                }
+                set previous $output
+                incr count
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $previous
+            }
+            incr chains
+        }
+    }
+    puts "detours: $chains chains of $count $master buffers around the partitions"
+    return $count
+}
