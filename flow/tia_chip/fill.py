@@ -1,6 +1,6 @@
 # Chip density fill
 #
-# Run as: klayout -n sg13g2 -zz -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd margin=80
+# Run as: klayout -n sg13g2 -zz -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd margin=45
 
 import sys
 import time
@@ -9,12 +9,14 @@ import pya
 
 # Fill layers: drawn layer, filler datatype, shape sizes (largest first), spacing between shapes, distance to drawn
 # shapes (um)
+# Metal2 reached only 27% of the 35% it needs with 1.2 um spacing and 1 um clearance, so the lower metals use the
+# kit's minimum filler spacing of 0.6 um and 0.5 um of clearance (0.42 um is the rule).
 METALS = [
-    ("Metal1", 8, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
-    ("Metal2", 10, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
-    ("Metal3", 30, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
-    ("Metal4", 50, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
-    ("Metal5", 67, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 1.2, 1.0),
+    ("Metal1", 8, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
+    ("Metal2", 10, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
+    ("Metal3", 30, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
+    ("Metal4", 50, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
+    ("Metal5", 67, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
     ("TopMetal1", 126, [(5.0, 10.0)], 3.05, 3.05),
     ("TopMetal2", 134, [(5.0, 10.0)], 3.05, 3.05),
 ]
@@ -36,7 +38,7 @@ layout = pya.Layout()
 layout.read(input)  # noqa: F821 - set by klayout -rd
 top = layout.top_cell()
 dbu = layout.dbu
-margin = float(globals().get("margin", "80"))
+margin = float(globals().get("margin", "45"))
 area = pya.Region(top.bbox()).sized(-int(margin / dbu))
 die_area = top.bbox().area() * dbu * dbu
 report(f"{top.name}, die {top.bbox().width() * dbu:.2f} x {top.bbox().height() * dbu:.2f} um")
@@ -127,13 +129,14 @@ for name, layer, sizes, space, distance in METALS:
     report(f"{name}: filled in {time.time() - started:.0f} s")
 
 # Fill Activ and GatPoly outside the cells
-# One fill cell holds a 5 um Activ square and a 5 x 2 um GatPoly bar 1.1 um above it, so both keep their spacing to
-# each other, and the next row starts 1.1 um above the bar.
+# One fill cell holds a 5 um Activ square and a 5 x 2.4 um GatPoly bar 1.1 um above it, so both keep their spacing
+# to each other, and the next row starts 1.1 um above the bar. GatPoly reached 15.25% of the 15% it needs with a
+# 2 um bar.
 cell = make_fill_cell("fill_ActivGatPoly", [
     (ACTIV, pya.Box(0, 0, int(5.0 / dbu), int(5.0 / dbu))),
-    (GATPOLY, pya.Box(0, int(6.1 / dbu), int(5.0 / dbu), int(8.1 / dbu))),
+    (GATPOLY, pya.Box(0, int(6.1 / dbu), int(5.0 / dbu), int(8.5 / dbu))),
 ])
-fc_box = pya.Box(0, 0, int(round(6.0 / dbu)), int(round(9.2 / dbu)))
+fc_box = pya.Box(0, 0, int(round(6.0 / dbu)), int(round(9.6 / dbu)))
 front_keepout = (cells + macros).sized(int(1.5 / dbu))
 activ = layout.layer(ACTIV, 0)
 gatpoly = layout.layer(GATPOLY, 0)
@@ -161,6 +164,15 @@ for cell in layout.each_cell():
     if cell.name.startswith("fill_"):
         count = sum(1 for inst in top.each_inst() if inst.cell_index == cell.cell_index())
         report(f"{cell.name}: {count} fill cells")
+
+# Report the global densities
+# The kit's deck judges them, with its 800 um windows, on the streamed layout. These are the same merged areas of
+# drawn shapes and fill over the die, for a quick look.
+store = pya.DeepShapeStore()
+for name, layer in [("Activ", ACTIV), ("GatPoly", GATPOLY)] + [(metal[0], metal[1]) for metal in METALS]:
+    region = pya.Region(top.begin_shapes_rec(layout.layer(layer, 0)), store)
+    region += pya.Region(top.begin_shapes_rec(layout.layer(layer, FILLER)), store)
+    report(f"{name}: {region.merged().area() * dbu * dbu / die_area * 100:.2f}% of the die")
 
 # Write the filled layout
 layout.write(output)  # noqa: F821

@@ -71,7 +71,7 @@ exec klayout -n sg13g2 -zz -r $klayout_scripts/sealring.py -rd width=$die_width 
     -rd input=$scratch/final_merged.gds -rd output=$scratch/final_sealed.gds >@ stdout 2>@ stderr
 
 # Fill for density
-# The fill stays 80 um inside the die edge, clear of the seal ring.
+# The seal ring ends 36.4 um inside the die edge, and the fill starts 45 um inside it.
 exec klayout -n sg13g2 -zz -r $::env(CHIP_FLOW)/fill.py -rd input=$scratch/final_sealed.gds \
-    -rd output=$build/final.gds -rd margin=80 >@ stdout 2>@ stderr
+    -rd output=$build/final.gds -rd margin=45 >@ stdout 2>@ stderr
 puts "saved $build/final.gds"
