@@ -391,3 +391,26 @@ Across, it leaves a 45 um routing channel on each side (2,208.00 + 2 x 45 = 2,29
 Upward, the two partitions, the 302.4 um south band that holds the keep-out and the result buffer, and a 200 um spine for the shared logic take 2 x 895.86 + 302.4 + 200 = 2,294.12 um.
 Inside a partition, the SRAMs (530,027 um2) and the synthesized cells (604,926 um2) start at 57.4%, and the flow stops above 62%.
 The outer SRAM row (``u_tree_ram``, ``u_prefix_ram``) lies along the north edge with its pins facing south, the inner row (``u_cal_ram``, ``u_tie_ram``) along the south edge, mirrored, and the ports lie between the inner SRAMs on Metal4, clear of the TopMetal1 straps.
+
+Nets around the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions take every routing layer of the top, so a net between the spine and the south band, or between the north pads and the spine, is routed through the 75 um channel east or west of a partition.
+Placement estimates such a net as a straight line across the partition, and on route 2 the resizer's buffers ended up at both edges with a single hop of about 3 mm (600 to 700 fF on one buffer, 1 to 1.6 ns) between them.
+The flow therefore puts a chain of buffers in the channel for every such net before it repairs the design, at most 450 um apart, from the driver's end of the channel to the loads' end (``flow/tia_chip/detours.tcl``).
+The nets inside a chain are dont_touch, so that timing repair cannot remove the buffers on the strength of the straight-line estimate.
+
+Clock trees
+~~~~~~~~~~~
+
+Every clock net with registers in both the spine and the south band is split by zone, and each zone gets a tree of its own below a zone buffer at the centre of its sinks.
+The zone buffers hang from the root through the same repeater chains, and the earlier zone is delayed by a chain of buffers of about 0.1 ns each until both zones' register means agree.
+The channel clock pins hang on the core_clk trunk at the spine end of the west chain, so that they lead the top registers by close to the channel view's 2.24 ns of insertion delay.
+On route 2 a single tree across the core had spread the core_clk registers over 1.9 ns and clocked the channel pins 0.9 ns late.
+
+Power grid
+~~~~~~~~~~
+
+The TopMetal1 straps stop at the partitions, whose own TopMetal1 straps carry their supply pins, so the spine is fed along the horizontal TopMetal2 straps from the east and west ring.
+These straps are 12 um wide at a 75.6 um pitch for each net.
+With 4 um straps, route 2 had 1.92% of static drop in the spine against the 1.0% share of the top.
