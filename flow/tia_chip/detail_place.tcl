@@ -34,6 +34,8 @@ set signal_nets [lmap net [$block getNets] {
         && ![dict exists $clock_nets [$net getName]] ? $net : [continue]}
 }]
 puts "detours: [dict size $clock_nets] clock nets left to the tree"
+settle_partition_cells
+detailed_placement -max_displacement {2000 300}
 place_detours $signal_nets sg13g2_buf_4 detour
 
 # Legalize

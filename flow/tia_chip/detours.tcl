@@ -81,6 +81,71 @@ proc detour_needed {geometry x1 y1 x2 y2} {
     return 0
 }
 
+# Move the cells that global placement left over a partition
+# Global placement sees the partitions only as blocked rows and draws every wire straight, so a few dozen cells end
+# up over a partition's edge rows, and legalization would take each to the nearest free row on either side. On
+# route 3 the command unit's read mux was split so: two gates in one cone landed over u_ch1, the chains were built
+# from those positions, and legalization then put both in the spine, which left the cone going around the partition
+# three times (-1.69 ns). Each such cell is moved instead to the side of the partition that holds most of the cells
+# it connects to, nearest edge on a tie, and the cells are legalized before any chain is built.
+proc settle_partition_cells {} {
+    set block [ord::get_db_block]
+    set geometry [detour_geometry]
+    set row [ord::microns_to_dbu 3.78]
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[detour_zone $geometry $x $y] eq "inside"} {
+            lappend inside $inst
+        }
+    }
+    set moved [dict create]
+    foreach inst $inside {
+        lassign [$inst getLocation] x y
+        dict with geometry {
+            if {$y >= $lower_bottom && $y <= $lower_top} {
+                set sides [list south $lower_bottom spine $lower_top]
+            } elseif {$y >= $upper_bottom && $y <= $upper_top} {
+                set sides [list spine $upper_bottom north $upper_top]
+            } else {
+                continue
+            }
+        }
+        lassign $sides below_zone below_edge above_zone above_edge
+        set votes [dict create $below_zone 0 $above_zone 0]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} {
+                    continue
+                }
+                lassign [[$other getInst] getLocation] ox oy
+                set zone [detour_zone $geometry $ox $oy]
+                if {[dict exists $votes $zone]} {
+                    dict incr votes $zone
+                }
+            }
+        }
+        set below [dict get $votes $below_zone]
+        set above [dict get $votes $above_zone]
+        if {$below > $above || ($below == $above && $y - $below_edge < $above_edge - $y)} {
+            $inst setLocation $x [expr {$below_edge - [[$inst getMaster] getHeight] - $row}]
+            dict incr moved $below_zone
+        } else {
+            $inst setLocation $x [expr {$above_edge + $row}]
+            dict incr moved $above_zone
+        }
+    }
+    puts "detours: [llength $inside] cells over a partition, moved to $moved"
+    return [llength $inside]
+}
+
 # Buffer the nets that must go around a partition
 # Loads across a partition are grouped by the channel and the height at which they leave it, and each group gets a
 # chain of buffers at most 450 um apart from the driver's end of the channel to the loads' end. With keep set, the

@@ -110,6 +110,24 @@ foreach iterm [$capture_clock getITerms] {
 place_at $tree_buffer [expr {$driver_x + [ord::microns_to_dbu 32.0]}] $cap_pad_y
 puts "capture clock: [llength $capture_flops] registers on three first-level buffers, [llength [$tree_net getITerms]] pins on the tree buffer"
 
+# Place the link clock gate at the spine end of the west channel
+# hl_gclk clocks 201 registers in the spine and 72 in the south band, and the clock stage hangs the gate's clock pin
+# on the core_clk tree ahead of the core_clk registers by the gate's own subtree. On route 3 the placer put the gate
+# in the south band, where the earliest core_clk net (the trunk at the foot of the west channel, 2.1 ns from the
+# pad) was 1,643 um away, so the hl_gclk registers came 1.68 ns after the core_clk register mean and broke the
+# port-register bar in shift mode (1.62 ns against 1.2). The trunk passes the spine end of the west channel at about
+# 1.3 ns, and the spine holds most of the gate's registers.
+set partitions [lsort -integer -index 1 [lmap name {u_ch0 u_ch1} {
+    set box [[find_inst $name] getBBox]
+    list [$box xMin] [$box yMin] [$box yMax]
+}]]
+set spine_top [lindex $partitions 1 1]
+set partition_left [tcl::mathfunc::min [lindex $partitions 0 0] [lindex $partitions 1 0]]
+set link_gate [find_inst u_shared/u_clock_divider/u_hl_gate/u_cell]
+place_at $link_gate [expr {$partition_left + [ord::microns_to_dbu 20.0]}] \
+    [expr {$spine_top - [ord::microns_to_dbu 30.0]}]
+puts "link clock gate [$link_gate getName] at [lmap value [$link_gate getLocation] {ord::dbu_to_microns $value}] um"
+
 # Spread the rest
 # Placement is not timing driven: with the channel abstract loaded, the second timing-driven pass stops on an
 # assertion in the timer (std::vector<sta::Delay> index, signal 6), with or without the forwarded clock latency.
