@@ -108,7 +108,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 antenna nets; deck and LVS in the record
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route2.rst
+   * - tia_chip
+     - route 3 (repeater chains, zone clock trees, 12 um TopMetal2 straps)
+     - routed, filled and sealed GDS, full sign-off
+     - -1.690 func, bist and capture (sign-off, extracted, slow)
+     - -21.04 func (44 endpoints)
+     - -0.034 fast (one endpoint)
+     - 0
+     - 0 router markers, 0 antenna nets, LVS clean; deck results in the record
+     - core 2358.72 um at 52.1%, die 3144.96 um
+     - tia_chip_route3.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` and ``images/tia_chip_routed.png`` (route 2).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 3).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

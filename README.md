@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, route 2](runs/images/tia_chip_routed.png)
+![Routed chip, route 3](runs/images/tia_chip_routed.png)
 
 The design is built in two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document and the review findings in the design review, all under `doc/`.
@@ -18,7 +18,7 @@ The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from
 Both levels are routed to GDS with no router marker and no antenna net, and both have a full `signoff run`.
 
 * `tia_channel` (route 2): every check passes except electrical, where two SRAM data inputs see too much slew and the partition's ports have no buffers. Its run also listed the route 1 pending rows that no longer fail, and asked for a `--record` run.
-* `tia_chip` (route 2): 18 checks pass, among them clocks, power, gate-level simulation, coverage and bench. Slack, electrical, IR drop and the routing layer are open (`signoff/pending`), and the deck, LVS, mutant and RTL checks had not reported when this was committed. The figures are in `runs/tia_chip_route2.rst`.
+* `tia_chip` (route 3): 22 checks pass, LVS among them for the first time, and electrical and IR drop (0.45%) now meet their limits. Slack (setup -1.690 ns, recovery, removal, one hold miss of -0.034 ns), the shift-mode port skew of the link registers and the routing layer are open (`signoff/pending`); the deck checks had not reported when this was committed. The figures are in `runs/tia_chip_route3.rst`.
 
 | Target | Measured | Run, commit |
 |---|---|---|
