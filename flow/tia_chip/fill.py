@@ -11,12 +11,16 @@ import pya
 # shapes (um)
 # Metal2 reached only 27% of the 35% it needs with 1.2 um spacing and 1 um clearance, so the lower metals use the
 # kit's minimum filler spacing of 0.6 um and 0.5 um of clearance (0.42 um is the rule).
+# Route 3 met the global densities but left 800 um windows over the channels' logic at 16 to 20% on Metal2 and
+# Metal3 (at least 25%): their routing leaves gaps of under 3 um, where no 2 um shape fits. The smallest shapes are
+# therefore 1 um, the kit's minimum filler width.
+SMALL = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (5.0, 1.0), (1.0, 5.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]
 METALS = [
-    ("Metal1", 8, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
-    ("Metal2", 10, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
-    ("Metal3", 30, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
-    ("Metal4", 50, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
-    ("Metal5", 67, [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)], 0.6, 0.5),
+    ("Metal1", 8, SMALL, 0.6, 0.5),
+    ("Metal2", 10, SMALL, 0.6, 0.5),
+    ("Metal3", 30, SMALL, 0.6, 0.5),
+    ("Metal4", 50, SMALL, 0.6, 0.5),
+    ("Metal5", 67, SMALL, 0.6, 0.5),
     ("TopMetal1", 126, [(5.0, 10.0)], 3.05, 3.05),
     ("TopMetal2", 134, [(5.0, 10.0)], 3.05, 3.05),
 ]
@@ -29,6 +33,11 @@ MACRO_PREFIXES = ("RM_IHPSG13", "sg13g2_IOPad", "bondpad")
 start = time.time()
 
 
+def units(length):
+    """Give a length in um in database units, rounded: int() alone made 6.1 um into 6.099 um, off the kit's grid."""
+    return int(round(length / dbu))
+
+
 def report(message):
     print(f"fill: {message} ({time.time() - start:.0f} s)", flush=True)
 
@@ -39,7 +48,7 @@ layout.read(input)  # noqa: F821 - set by klayout -rd
 top = layout.top_cell()
 dbu = layout.dbu
 margin = float(globals().get("margin", "45"))
-area = pya.Region(top.bbox()).sized(-int(margin / dbu))
+area = pya.Region(top.bbox()).sized(-units(margin))
 die_area = top.bbox().area() * dbu * dbu
 report(f"{top.name}, die {top.bbox().width() * dbu:.2f} x {top.bbox().height() * dbu:.2f} um")
 
@@ -50,8 +59,10 @@ report(f"{top.name}, die {top.bbox().width() * dbu:.2f} x {top.bbox().height() *
 # the fill area already.
 macros = pya.Region()
 cells = pya.Region()
+seal_rings = []
 for inst in top.each_inst():
     if inst.cell.name.startswith("sealring"):
+        seal_rings.append(inst)
         continue
     box = pya.Region(inst.bbox())
     if inst.cell.name.startswith(MACRO_PREFIXES):
@@ -86,8 +97,8 @@ def make_fill_cell(name, shapes):
 # A whole-die region of the drawn metal holds millions of shapes and did not finish in an hour, so each tile reads
 # only the shapes that touch it, widened by the largest keep-out distance.
 TILE = 300.0
-tile = int(TILE / dbu)
-reach = int(4.0 / dbu)
+tile = units(TILE)
+reach = units(4.0)
 die = top.bbox()
 tiles = []
 for x in range(die.left, die.right, tile):
@@ -105,20 +116,20 @@ for name, layer, sizes, space, distance in METALS:
     index = layout.layer(layer, 0)
     cells_by_size = []
     for width, height in sizes:
-        cell = make_fill_cell(f"fill_{name}_{width:g}x{height:g}", [(layer, pya.Box(0, 0, int(width / dbu), int(height / dbu)))])
-        fc_box = pya.Box(0, 0, int(round((width + space) / dbu)), int(round((height + space) / dbu)))
+        cell = make_fill_cell(f"fill_{name}_{width:g}x{height:g}", [(layer, pya.Box(0, 0, units(width), units(height)))])
+        fc_box = pya.Box(0, 0, units(width + space), units(height + space))
         cells_by_size.append((cell, fc_box))
-    margin_vector = pya.Vector(int(round(space / dbu)), int(round(space / dbu)))
-    half_space = int(round(space / 2 / dbu))
+    margin_vector = pya.Vector(units(space), units(space))
+    half_space = units(space / 2)
     outlines = macros + cells if name == "Metal1" else macros
-    outline_keepout = outlines.sized(int(distance / dbu))
+    outline_keepout = outlines.sized(units(distance))
     depth = 1 if name == "Metal1" else 2
     started = time.time()
     for window in tiles:
         window_region = (pya.Region(window.enlarged(-half_space, -half_space)) & area) - outline_keepout
         if window_region.is_empty():
             continue
-        keepout = drawn(index, window.enlarged(reach, reach), depth).sized(int(distance / dbu))
+        keepout = drawn(index, window.enlarged(reach, reach), depth).sized(units(distance))
         region = window_region - keepout
         for cell, fc_box in cells_by_size:
             if region.is_empty():
@@ -133,15 +144,23 @@ for name, layer, sizes, space, distance in METALS:
 # to each other, and the next row starts 1.1 um above the bar. GatPoly reached 15.25% of the 15% it needs with a
 # 2 um bar.
 cell = make_fill_cell("fill_ActivGatPoly", [
-    (ACTIV, pya.Box(0, 0, int(5.0 / dbu), int(5.0 / dbu))),
-    (GATPOLY, pya.Box(0, int(6.1 / dbu), int(5.0 / dbu), int(8.5 / dbu))),
+    (ACTIV, pya.Box(0, 0, units(5.0), units(5.0))),
+    (GATPOLY, pya.Box(0, units(6.1), units(5.0), units(8.5))),
 ])
-fc_box = pya.Box(0, 0, int(round(6.0 / dbu)), int(round(9.6 / dbu)))
-front_keepout = (cells + macros).sized(int(1.5 / dbu))
+fc_box = pya.Box(0, 0, units(6.0), units(9.6))
+front_keepout = (cells + macros).sized(units(1.5))
 activ = layout.layer(ACTIV, 0)
 gatpoly = layout.layer(GATPOLY, 0)
 nwell = layout.layer(NWELL, 0)
-half_space = int(round(0.55 / dbu))
+
+# Keep clear of the seal ring
+# Its corners reach inside the 45 um margin, and route 3 broke AFil.c1 and GFil.d there, where filler stood 0.42 to
+# 1.1 um from the ring's Activ. The ring is a cell of its own, which the tiles' keep-out below does not read.
+for inst in seal_rings:
+    for layer_index in (activ, gatpoly, nwell):
+        ring = pya.Region(inst.cell.begin_shapes_rec(layer_index)).transformed(inst.cplx_trans)
+        front_keepout += ring.sized(units(1.5))
+half_space = units(0.55)
 for window in tiles:
     window_region = pya.Region(window.enlarged(-half_space, -half_space)) & area
     if window_region.is_empty():
@@ -150,13 +169,33 @@ for window in tiles:
     region = window_region - front_keepout
     if region.is_empty():
         continue
-    keepout = (drawn(activ, wide, 0) + drawn(gatpoly, wide, 0)).sized(int(1.1 / dbu))
-    region -= keepout + drawn(nwell, wide, 0).sized(int(1.1 / dbu))
+    keepout = (drawn(activ, wide, 0) + drawn(gatpoly, wide, 0)).sized(units(1.1))
+    region -= keepout + drawn(nwell, wide, 0).sized(units(1.1))
     if region.is_empty():
         continue
     top.fill_region(region, cell.cell_index(), fc_box, None, None, pya.Vector(), None)
 report("Activ and GatPoly: filled")
 
+
+# Put the fill on the drawing grid
+# Route 3 had 236,000 filler shapes off the kit's 5 nm grid (the Offgrid rules): the GatPoly bar's edge was truncated
+# to 6.099 um, and fill_region aligns each pattern to the polygon that it fills, at any database unit. The shapes are
+# now rounded to the grid, and each fill placement is rounded to the nearest grid point: at most 2 nm, against 80 nm
+# or more of margin to every spacing rule.
+GRID = units(0.005)
+moved = 0
+for inst in list(top.each_inst()):
+    if not inst.cell.name.startswith("fill_"):
+        continue
+    if inst.is_regular_array() and any(value % GRID for value in (inst.a.x, inst.a.y, inst.b.x, inst.b.y)):
+        raise SystemExit(f"fill: array of {inst.cell.name} steps off the grid ({inst.a}, {inst.b})")
+    disp = inst.trans.disp
+    x = int(round(disp.x / GRID)) * GRID
+    y = int(round(disp.y / GRID)) * GRID
+    if x != disp.x or y != disp.y:
+        inst.trans = pya.Trans(inst.trans.rot, inst.trans.is_mirror(), x, y)
+        moved += 1
+report(f"{moved} fill cells moved onto the {GRID * dbu * 1000:.0f} nm grid")
 
 # Count the fill
 # The densities themselves are judged by the kit's deck on the streamed layout.
