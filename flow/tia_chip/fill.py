@@ -1,6 +1,6 @@
 # Chip density fill
 #
-# Run as: klayout -n sg13g2 -zz -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd margin=45
+# Run as: klayout -n sg13g2 -zz -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd margin=45 -rd keepout=X0,Y0,X1,Y1
 
 import sys
 import time
@@ -48,6 +48,9 @@ layout.read(input)  # noqa: F821 - set by klayout -rd
 top = layout.top_cell()
 dbu = layout.dbu
 margin = float(globals().get("margin", "45"))
+if "keepout" not in globals():
+    raise SystemExit("fill: no keepout=x0,y0,x1,y1 given")
+keepout_box = pya.Box(*[units(float(value)) for value in keepout.split(",")])  # noqa: F821
 area = pya.Region(top.bbox()).sized(-units(margin))
 die_area = top.bbox().area() * dbu * dbu
 report(f"{top.name}, die {top.bbox().width() * dbu:.2f} x {top.bbox().height() * dbu:.2f} um")
@@ -73,6 +76,9 @@ for inst in top.each_inst():
         for inner in inst.cell.each_inst():
             if inner.cell.name.startswith(MACRO_PREFIXES):
                 macros += pya.Region(inner.bbox()).transformed(inst.cplx_trans)
+# The keep-out takes no fill at all
+macros += pya.Region(keepout_box)
+report(f"keep-out {keepout_box.left * dbu:.2f}, {keepout_box.bottom * dbu:.2f} to {keepout_box.right * dbu:.2f}, {keepout_box.top * dbu:.2f} um")
 macros.merge()
 cells.merge()
 report(f"{macros.count()} SRAM and pad outlines, {cells.count()} merged cell and channel outlines")
@@ -93,6 +99,32 @@ def make_fill_cell(name, shapes):
     return cell
 
 
+# Fill the gaps that no fill cell takes
+# Between the channels' wires the free room comes in strips of 1 to 3 um, too narrow for the fill cells' pattern even
+# at 1 um. What is left after the cells is taken as it is: the parts at least 1 um wide, cut into pieces of at most
+# 5 um square one spacing apart (the kit's filler width limits), on a pattern that starts at the die origin, so every
+# edge stays on the drawn shapes' grid. TopMetal1 and TopMetal2 filler must be 5 um wide, so they take cells only.
+MIN_FILL = 1.0
+MAX_FILL = 5.0
+
+
+def gap_fill(region, window, space):
+    half = units(MIN_FILL / 2)
+    opened = region.sized(-half).sized(half) & region
+    if opened.is_empty():
+        return opened
+    pitch = units(MAX_FILL + space)
+    side = units(MAX_FILL)
+    box = opened.bbox()
+    squares = pya.Region()
+    for x in range(box.left // pitch * pitch, box.right, pitch):
+        for y in range(box.bottom // pitch * pitch, box.top, pitch):
+            squares.insert(pya.Box(x, y, x + side, y + side))
+    pieces = opened & squares
+    pieces = pieces.sized(-half).sized(half) & pieces
+    return pieces.with_area(units(MIN_FILL) ** 2, None, False)
+
+
 # Cut the die into tiles
 # A whole-die region of the drawn metal holds millions of shapes and did not finish in an hour, so each tile reads
 # only the shapes that touch it, widened by the largest keep-out distance.
@@ -108,12 +140,16 @@ report(f"{len(tiles)} tiles of {TILE:.0f} um")
 
 # Fill the metals
 # Each tile is filled with the largest shape first, and what is left over, kept one spacing away from the placed
-# shapes, with the smaller ones. Tiles keep half a spacing from their edges, so shapes of neighbouring tiles never
+# shapes, with the smaller ones. What is left over counts both the rest of the polygons that took a shape and the
+# polygons that took none: until route 3 the second kind was dropped, so the smaller shapes never saw the gaps too
+# small for a 5 um square. Tiles keep half a spacing from their edges, so shapes of neighbouring tiles never
 # merge into one wider than the kit allows. Metal1 is filled only outside the cells and channels, whose rails and cell
 # shapes already hold its density. Above Metal1 the keep-out reads two levels down, because the channels' vias are
 # cells of their own.
 for name, layer, sizes, space, distance in METALS:
     index = layout.layer(layer, 0)
+    filler = layout.layer(layer, FILLER)
+    gap_pieces = 0
     cells_by_size = []
     for width, height in sizes:
         cell = make_fill_cell(f"fill_{name}_{width:g}x{height:g}", [(layer, pya.Box(0, 0, units(width), units(height)))])
@@ -135,9 +171,14 @@ for name, layer, sizes, space, distance in METALS:
             if region.is_empty():
                 break
             remaining = pya.Region()
-            top.fill_region(region, cell.cell_index(), fc_box, None, remaining, margin_vector, None)
-            region = remaining
-    report(f"{name}: filled in {time.time() - started:.0f} s")
+            unfilled = pya.Region()
+            top.fill_region(region, cell.cell_index(), fc_box, None, remaining, margin_vector, unfilled)
+            region = remaining + unfilled
+        if not region.is_empty() and not name.startswith("TopMetal"):
+            pieces = gap_fill(region, window, space)
+            top.shapes(filler).insert(pieces)
+            gap_pieces += pieces.count()
+    report(f"{name}: filled in {time.time() - started:.0f} s, {gap_pieces} gap pieces")
 
 # Fill Activ and GatPoly outside the cells
 # One fill cell holds a 5 um Activ square and a 5 x 2.4 um GatPoly bar 1.1 um above it, so both keep their spacing

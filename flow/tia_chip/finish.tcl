@@ -71,7 +71,18 @@ exec klayout -n sg13g2 -zz -r $klayout_scripts/sealring.py -rd width=$die_width 
     -rd input=$scratch/final_merged.gds -rd output=$scratch/final_sealed.gds >@ stdout 2>@ stderr
 
 # Fill for density
-# The seal ring ends 36.4 um inside the die edge, and the fill starts 45 um inside it.
+# The seal ring ends 36.4 um inside the die edge, and the fill starts 45 um inside it. The south-west keep-out is
+# left for the process monitor, so the fill stays out of it too.
+set keepouts [lmap blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] ,
+}]
+if {[llength $keepouts] != 1} {
+    error "finish: [llength $keepouts] hard placement blockages, where the keep-out is the only one"
+}
 exec klayout -n sg13g2 -zz -r $::env(CHIP_FLOW)/fill.py -rd input=$scratch/final_sealed.gds \
-    -rd output=$build/final.gds -rd margin=45 >@ stdout 2>@ stderr
+    -rd output=$build/final.gds -rd margin=45 -rd keepout=[lindex $keepouts 0] >@ stdout 2>@ stderr
 puts "saved $build/final.gds"
