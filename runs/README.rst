@@ -118,7 +118,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 antenna nets, LVS clean; deck results in the record
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route3.rst
+   * - tia_chip
+     - route 4 (cells settled off the partitions, link clock gate by the trunk, fill on the grid and in the gaps)
+     - routed, filled and sealed GDS, full sign-off with ``--record``
+     - -0.608 func and bist, -1.469 capture; recovery -0.776 (sign-off, extracted, slow)
+     - -10.6 func (49 endpoints)
+     - -0.083 slow in shift and capture (one endpoint)
+     - 0
+     - 0 router markers, 1 antenna net, LVS clean; deck: 3,499 filler width and spacing markers, 5,111 filler shapes off the grid, one Metal1 density window under 25%
+     - core 2358.72 um at 52.1%, die 3144.96 um
+     - tia_chip_route4.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 3).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 4).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
