@@ -36,6 +36,12 @@ set signal_nets [lmap net [$block getNets] {
 puts "detours: [dict size $clock_nets] clock nets left to the tree"
 settle_partition_cells
 detailed_placement -max_displacement {2000 300}
+split_zone_gates $signal_nets
+set signal_nets [lmap net [$block getNets] {
+    expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]
+        && ![dict exists $clock_nets [$net getName]] ? $net : [continue]}
+}]
+detailed_placement -max_displacement {2000 300}
 place_detours $signal_nets sg13g2_buf_4 detour
 
 # Legalize

@@ -146,6 +146,83 @@ proc settle_partition_cells {} {
     return [llength $inside]
 }
 
+# Give a gate a copy on the other side of a partition
+# A gate whose loads lie in both the spine and the south band sends every path through it around u_ch1 once for the
+# far side, and twice when its own inputs come from that side. On route 4 the reset gate of the read-side
+# synchronizers sat in the south band with 78 of its 126 loads in the spine, and the core reset went around u_ch1
+# and back (recovery -0.78 ns). A combinational gate with at least min_loads loads on the far side gets a copy
+# there, placed at those loads' centre, which takes them over; the copy's inputs join the same nets.
+proc split_zone_gates {nets {min_loads 8}} {
+    set block [ord::get_db_block]
+    set geometry [detour_geometry]
+    set copies 0
+    foreach net $nets {
+        if {[llength [$net getBTerms]] || [$net isDoNotTouch]} {
+            continue
+        }
+        set drivers {}
+        set loads [dict create spine {} south {}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                set zone [detour_zone $geometry $x $y]
+                if {[dict exists $loads $zone]} {
+                    dict lappend loads $zone $iterm
+                }
+            }
+        }
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set gate [[lindex $drivers 0] getInst]
+        set master [$gate getMaster]
+        if {[$gate isDoNotTouch] || [$master isSequential] || [$gate getPlacementStatus] ne "PLACED"
+            || [string match *tie* [$master getName]]} {
+            continue
+        }
+        set outputs [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? $mterm : [continue]}}]
+        if {[llength $outputs] != 1} {
+            continue
+        }
+        lassign [$gate getLocation] x y
+        set zone [detour_zone $geometry $x $y]
+        if {$zone ni {spine south}} {
+            continue
+        }
+        set far [expr {$zone eq "spine" ? "south" : "spine"}]
+        set far_loads [dict get $loads $far]
+        if {[llength $far_loads] < $min_loads} {
+            continue
+        }
+        set copy [odb::dbInst_create $block $master [$gate getName]_${far}]
+        set copy_net [odb::dbNet_create $block [$net getName]_${far}]
+        foreach iterm [$gate getITerms] {
+            set input_net [$iterm getNet]
+            if {$input_net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+        }
+        [$copy findITerm [[lindex $outputs 0] getName]] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far_loads {
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $far_loads]}] [expr {$sum_y / [llength $far_loads]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    puts "detours: $copies gates copied to the far side of u_ch1"
+    return $copies
+}
+
 # Buffer the nets that must go around a partition
 # Loads across a partition are grouped by the channel and the height at which they leave it, and each group gets a
 # chain of buffers at most 450 um apart from the driver's end of the channel to the loads' end. With keep set, the

@@ -106,6 +106,7 @@ def make_fill_cell(name, shapes):
 # edge stays on the drawn shapes' grid. TopMetal1 and TopMetal2 filler must be 5 um wide, so they take cells only.
 MIN_FILL = 1.0
 MAX_FILL = 5.0
+FILL_SPACE = 0.42
 
 
 def gap_fill(region, window, space):
@@ -122,7 +123,12 @@ def gap_fill(region, window, space):
             squares.insert(pya.Box(x, y, x + side, y + side))
     pieces = opened & squares
     pieces = pieces.sized(-half).sized(half) & pieces
-    return pieces.with_area(units(MIN_FILL) ** 2, None, False)
+    pieces = pieces.with_area(units(MIN_FILL) ** 2, None, False)
+    # Route 4's deck found pieces under 1 um wide at their corners and notches, pieces closer than 0.42 um, and
+    # pieces off the grid where the seal ring's corners run at 45 degrees. Such pieces are dropped.
+    pieces = pieces.rectilinear()
+    bad = pieces.width_check(units(MIN_FILL)).polygons() + pieces.space_check(units(FILL_SPACE)).polygons()
+    return pieces - pieces.interacting(bad.sized(1))
 
 
 # Cut the die into tiles
@@ -237,6 +243,21 @@ for inst in list(top.each_inst()):
         inst.trans = pya.Trans(inst.trans.rot, inst.trans.is_mirror(), x, y)
         moved += 1
 report(f"{moved} fill cells moved onto the {GRID * dbu * 1000:.0f} nm grid")
+
+# Check the filler's width and spacing
+# The kit's filler rules (1 um wide and 0.42 um apart below TopMetal1) are judged by the deck at sign-off; this only
+# stops the flow early on a piece that breaks them.
+for name, layer, sizes, space, distance in METALS:
+    if name.startswith("TopMetal"):
+        continue
+    filler_region = pya.Region(top.begin_shapes_rec(layout.layer(layer, FILLER)))
+    filler_region.merge()
+    narrow = filler_region.width_check(units(MIN_FILL)).count()
+    close = filler_region.space_check(units(FILL_SPACE)).count()
+    off_grid = filler_region.non_rectilinear().count()
+    report(f"{name} filler: {narrow} narrow, {close} close, {off_grid} not rectilinear")
+    if narrow or close or off_grid:
+        raise SystemExit(f"fill: {name} filler breaks the filler rules")
 
 # Count the fill
 # The densities themselves are judged by the kit's deck on the streamed layout.

@@ -21,13 +21,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring takes the ten core supply pads, and TopMetal1 and TopMetal2 carry the current from it to the rows.
 # TopMetal1 repeats every 37.8 um so that both nets reach the rows in the 60 to 72 um channels beside the partitions.
 # Metal5 straps stay over the result buffer, because across the core they blocked the stacked vias from the rows
-# to TopMetal1 and pdngen left rows unconnected in the east channel (PDN-0179). The TopMetal2 straps are 12 um wide,
-# because the TopMetal1 straps stop at the partitions and the spine is fed along them from the east and west ring.
+# to TopMetal1 and pdngen left rows unconnected in the east channel (PDN-0179). The TopMetal2 straps are 20 um wide,
+# because the TopMetal1 straps stop at the partitions and the spine is fed along them from the east and west ring:
+# with 12 um straps, route 4 dropped 1.11% in the middle of the spine once the channels' own power was counted.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 37.8 -offset 6.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 25.8 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 17.8 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
