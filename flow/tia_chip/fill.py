@@ -247,17 +247,29 @@ report(f"{moved} fill cells moved onto the {GRID * dbu * 1000:.0f} nm grid")
 # Check the filler's width and spacing
 # The kit's filler rules (1 um wide and 0.42 um apart below TopMetal1) are judged by the deck at sign-off; this only
 # stops the flow early on a piece that breaks them.
+# Gap pieces of two neighbouring tiles or passes can still meet closer than the rule; such pieces are taken out of
+# the whole die's filler once, and the check is made again.
 for name, layer, sizes, space, distance in METALS:
     if name.startswith("TopMetal"):
         continue
-    filler_region = pya.Region(top.begin_shapes_rec(layout.layer(layer, FILLER)))
-    filler_region.merge()
-    narrow = filler_region.width_check(units(MIN_FILL)).count()
-    close = filler_region.space_check(units(FILL_SPACE)).count()
-    off_grid = filler_region.non_rectilinear().count()
-    report(f"{name} filler: {narrow} narrow, {close} close, {off_grid} not rectilinear")
-    if narrow or close or off_grid:
-        raise SystemExit(f"fill: {name} filler breaks the filler rules")
+    filler = layout.layer(layer, FILLER)
+    for attempt in (1, 2):
+        filler_region = pya.Region(top.begin_shapes_rec(filler))
+        filler_region.merge()
+        narrow = filler_region.width_check(units(MIN_FILL))
+        close = filler_region.space_check(units(FILL_SPACE))
+        off_grid = filler_region.non_rectilinear()
+        report(f"{name} filler: {narrow.count()} narrow, {close.count()} close, {off_grid.count()} not rectilinear")
+        if narrow.is_empty() and close.is_empty() and off_grid.is_empty():
+            break
+        if attempt == 2:
+            raise SystemExit(f"fill: {name} filler breaks the filler rules")
+        bad = (narrow.polygons() + close.polygons()).sized(1) + off_grid
+        pieces = pya.Region(top.shapes(filler))
+        dropped = pieces.interacting(bad)
+        top.shapes(filler).clear()
+        top.shapes(filler).insert(pieces - dropped)
+        report(f"{name} filler: {dropped.count()} gap pieces taken out")
 
 # Count the fill
 # The densities themselves are judged by the kit's deck on the streamed layout.
