@@ -1,0 +1,96 @@
+tia_chip route 5: gates copied across u_ch1, 20 um TopMetal2 straps, filler rules checked in the fill
+====================================================================================================
+
+This run took route 3's channel and the chip flow of commit cda2474 from the power grid to the filled and sealed
+GDS (``make chip-finish THREADS=8`` in a build folder of its own), and ran the full sign-off on it with
+``--record`` from a checkout of commit da0060c, which adds only pending rows.
+
+Changes against route 4
+-----------------------
+
+Each answers a finding of route 4's sign-off (route 4 record):
+
+* Gates copied across u_ch1 (``split_zone_gates`` in ``flow/tia_chip/detours.tcl``). A combinational gate with 8
+  or more loads on the far side of u_ch1 gets a copy there, at those loads' centre, which takes them over; the
+  copy's inputs join the same nets. 73 gates were copied, among them the reset gate of the read-side
+  synchronizers (``_15816_``, 78 loads in the spine and 48 in the south band), which sent the core reset around
+  u_ch1 and back on route 4 (recovery -0.776 ns).
+* TopMetal2 straps 20 um wide at the same 75.6 um pitch, for 12 um (``flow/tia_chip/pdn.tcl``).
+* Fill (``flow/tia_chip/fill.py``): gap pieces that break the filler width or spacing rule, or have 45-degree
+  edges, are dropped; the whole die's filler on Metal1 to Metal5 is then checked for width, spacing and rectilinear
+  shapes, the gap pieces that still meet closer than 0.42 um are taken out (19 on Metal2, 2 on Metal4, 1 on
+  Metal5), and a second fault would stop the flow.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route 5 (slow corner)
+     - Route 4
+   * - placement and repair
+     - 73 gates copied; 376 chains of 1,146 sg13g2_buf_4; setup 0.00 ns, TNS 0.00 ns
+     - 390 chains of 1,189; -0.06 ns, -0.27 ns
+   * - global route
+     - no overflow (10.7% of the resources); setup -0.62 ns before repair, -0.21 ns after, TNS -0.52 ns; hold
+       +0.14 ns
+     - no overflow (10.9%); -0.51 ns, -0.03 ns, TNS -0.03 ns; hold +0.14 ns
+   * - detailed route
+     - 770 chain nets released, 17 minutes; antenna nets 111, 14, 3, 1 over three repair rounds; 0 router markers
+     - 799 nets; 116, 9, 1, 1; 0 markers
+   * - finish
+     - fill in 9 minutes: Activ 36.85%, GatPoly 15.46%, Metal1 39.14%, Metal2 41.36%, Metal3 49.73%,
+       Metal4 56.31%, Metal5 52.81%, TopMetal1 40.18%, TopMetal2 51.30% of the die
+     - Metal2 41.26%, TopMetal2 46.06%
+
+Sign-off
+--------
+
+A run of the timing, clocks, electrical, antenna, power and IR checks alone on the routed database
+(``signoff run --only slack,clocks,electrical,antenna,ir,power``), before the full run:
+
+* slack: setup -0.770 ns func and bist (``u_packet_parser`` command address into the command unit's read mux,
+  45 endpoints), -1.251 ns capture (the link registers at full rate, 79 endpoints); recovery, removal and hold met
+  at every corner (route 4: recovery -0.776 ns, hold -0.083 ns);
+* clocks and power pass;
+* electrical: the result buffer's input slew is met; the root buffer of hl_gclk's south zone tree still drives 16
+  loads against 8;
+* antenna: one chain net (``detour_net_312``, Metal2 ratio 314 against 200);
+* IR drop: 1.10% on VDD (13.2 mV, route 4: 1.11%) in the middle of the spine, VSS met. The wider straps barely
+  moved the worst point. The solver's cell voltages (``ir/VDD.voltage.csv``) show why: the cells at the west end
+  of the spine sit at 1.1874 to 1.1885 V and those in its middle at 1.1868 V, so the spine itself drops about
+  1 mV, while the pads sit at 1.1999 to 1.2000 V and the cells in the side channels next to the ring already at
+  1.188 to 1.199 V. Most of the drop lies between the supply pads and the core ring, which ``make ir-combined``
+  also reports: no wire of the core grid reaches the ten core supply pads, and the ring is fed through the I/O
+  cells' own rail. Straps from each supply pad to the core ring are the fix, not the spine's straps.
+
+The full run's results follow below once it has reported.
+
+Own checks
+----------
+
+Run on route 5's final netlists, databases and sign-off parasitics (``make check-chains flat-timing
+check-bist-clock gl-scan THREADS=4``):
+
+* ``check-chains`` and ``check-bist-clock``: pass.
+* ``flat-timing``: fails, with fewer and smaller misses than route 4. Slack in ns:
+
+  ======== ================ ========== ======== ========= ========
+  mode     corner           setup WNS  failing  hold WNS  failing
+  ======== ================ ========== ======== ========= ========
+  func     slow             -0.884     78       +0.014    0
+  func     typical          +1.146     0        -0.002    1
+  func     fast             +1.613     0        -0.012    15
+  capture  slow             -1.418     113      +0.014    0
+  bist     slow             -0.884     73       +0.014    0
+  ======== ================ ========== ======== ========= ========
+
+  Route 4 had 147 failing setup endpoints in func mode and a hold miss of -0.133 ns at the slow corner. The worst
+  func path runs from ``u_result_input0``'s write pointer into the result packer's drop count; the reset from the
+  chip's synchronizer into u_ch1's clock-gate enable misses by 0.456 ns (route 4: 0.373), which the chip's sign-off
+  on the channel's view does not show. The fast-corner hold misses are the channels' own scan-input holds
+  (-0.011 ns) and one link register's scan input (-0.012 ns). The channels' registers see core_clk 0.048 and
+  0.062 ns after the top's register mean at the slow corner.
+

@@ -43,7 +43,7 @@ Open items are listed in `signoff/pending` and in the verification notes (Known 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at every level signs the design off.
 It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5. `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
+One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 5, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
 
 ## Use
 
