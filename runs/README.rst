@@ -128,7 +128,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 1 antenna net, LVS clean; deck: 3,499 filler width and spacing markers, 5,111 filler shapes off the grid, one Metal1 density window under 25%
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route4.rst
+   * - tia_chip
+     - route 5 (gates copied across u_ch1, 20 um TopMetal2 straps, filler rules checked in the fill)
+     - routed, filled and sealed GDS, full sign-off with ``--record``
+     - -0.770 func and bist, -1.251 capture (sign-off, extracted, slow); recovery met
+     - -17.34 func (45 endpoints)
+     - +0.031 fast (met at every corner)
+     - 0
+     - 0 router markers, 1 antenna net, LVS clean; deck: 239 filler shapes off the grid at the north-east pad ring corner, one Metal1 density window under 25%
+     - core 2358.72 um at 52.1%, die 3144.96 um
+     - tia_chip_route5.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 4).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 5).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

@@ -17,17 +17,17 @@ tia_channel,wire_length_um,2.9128e+06
 tia_chip,bench_bist_cycles,20757
 tia_chip,bench_edge_cycles,22
 tia_chip,bench_intervals,6
-tia_chip,cell_area_um2,460620
+tia_chip,cell_area_um2,458978
 tia_chip,core_area_um2,5.56356e+06
 tia_chip,die_area_um2,9.89077e+06
 tia_chip,edge_cycle_margin,0
 tia_chip,excepted_endpoints,5507
 tia_chip,exceptions,28
-tia_chip,hold_slack_ns,-0.083258
+tia_chip,hold_slack_ns,0.030841
 tia_chip,max_delays_ns,238.898
 tia_chip,period_ns,8.4745
-tia_chip,power_mw,140.542
-tia_chip,setup_slack_ns,-1.46918
+tia_chip,power_mw,140.53
+tia_chip,setup_slack_ns,-1.25067
 tia_chip,synth_cells,17334
 tia_chip,timed_endpoints,30860
-tia_chip,wire_length_um,2.07278e+06
+tia_chip,wire_length_um,2.0367e+06

@@ -66,7 +66,26 @@ A run of the timing, clocks, electrical, antenna, power and IR checks alone on t
   also reports: no wire of the core grid reaches the ten core supply pads, and the ring is fed through the I/O
   cells' own rail. Straps from each supply pad to the core ring are the fix, not the spine's straps.
 
-The full run's results follow below once it has reported.
+The full run, ``signoff run signoff/tia_chip.toml --record -j 12`` from 10:56, 55 minutes (output order)::
+
+   PASS  lock, design, size, structure, placement, crossings, equiv, parasitics, corners, grid, coverage, bench,
+         clocks, constrained, sdc, exceptions, gatesim, power, macros, rtl, mutants, lvs, goals
+   FAIL  drc          239 filler shapes off the 5 nm grid on Metal3 to Metal5 (81, 77, 81), all at the north-east
+                      corner of the pad ring (2947, 2946 um); one Metal1 window under 25% (M1Fil.h, pending)
+   OPEN  slack        setup -0.770 ns func and bist, -1.251 ns capture; hold met at every corner (+0.031 ns fast)
+   OPEN  electrical   fanout 16 at the root buffer of hl_gclk's south zone tree
+   OPEN  antenna      detour_net_312, Metal2 ratio 314 against 200
+   OPEN  ir           1.10% on VDD
+   OPEN  levels       the channel's own run says OPEN (electrical)
+   OPEN  routing      top_layer: the 48 bond terminals on TopMetal2 (tool row)
+   N/A   frozen, rebuilt, faults; record wrote the figures to runs/signoff.csv
+
+SIGNOFF FAIL, on the deck alone: every other miss is on the pending list. Against route 4, crossings (the chains'
+neighbours of the boundary-scan cells are the same as route 4's), IR on VSS, recovery, removal and hold now pass,
+and the filler width and spacing rules hold; the filler width, spacing and grid markers fell from 8,610 to 239.
+The remaining off-grid shapes are rectilinear gap pieces whose edges pass through points that an earlier pass cut
+on the 45-degree edges at the pad ring's corner; the fill's own check tested width, spacing and rectilinearity,
+not the grid.
 
 Own checks
 ----------

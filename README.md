@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, route 4](runs/images/tia_chip_routed.png)
+![Routed chip, route 5](runs/images/tia_chip_routed.png)
 
 The design is built in two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document and the review findings in the design review, all under `doc/`.
@@ -18,21 +18,21 @@ The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from
 Both levels are routed to GDS with no router marker and no antenna net, and both have a full `signoff run`.
 
 * `tia_channel` (route 2, signed again on the rebuilt channel with `--record`): SIGNOFF OPEN. Every check passes except electrical, where two SRAM data inputs see too much slew and the partition's ports have no buffers. Its figures are in `runs/signoff.csv`.
-* `tia_chip` (route 4): SIGNOFF FAIL. 22 checks pass, LVS, equivalence, clocks and gate-level simulation among them. Crossings failed on an entry that named route 3's chain neighbours of the boundary-scan cells (renamed since; `--only crossings` then passes 18 of 18), IR drop is 1.11% once the channels' own power is counted, and the deck finds filler pieces that break the width, spacing and grid rules and one Metal1 density window under 25%. Slack (setup -0.608 ns, capture -1.469 ns, recovery -0.776 ns, hold -0.083 ns), electrical, one antenna net and the routing layer are open (`signoff/pending`). The figures are in `runs/tia_chip_route4.rst`; route 3's in `runs/tia_chip_route3.rst`.
+* `tia_chip` (route 5): SIGNOFF FAIL on the deck alone: 239 filler shapes off the 5 nm grid at one pad ring corner. 23 checks pass, among them LVS, equivalence, crossings, clocks, gate-level simulation and coverage; hold is met at every corner. Open, with pending rows: setup -0.770 ns (func) and -1.251 ns (capture), IR drop 1.10% on VDD, one Metal1 density window, a clock-tree root with fanout 16, one antenna net, the channel's own OPEN verdict and the routing layer. The figures are in `runs/tia_chip_route5.rst`; routes 3 and 4 in their own records.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.101 ns in func, capture and bist. Chip: sign-off setup -0.608 ns in func and bist (result input into the result packer), -1.469 ns in capture (link registers at full rate), recovery -0.776 ns (core reset around u_ch1 and back) | channel route 2, chip route 4 |
-| Hold at every corner | channel: +0.018 ns (fast). Chip: -0.083 ns at the slow corner in shift and capture mode (one endpoint); flat timing -0.133 ns there and -0.034 ns at the fast corner | channel route 2, chip route 4 |
+| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.101 ns in func, capture and bist. Chip: sign-off setup -0.770 ns in func and bist (packet parser into the command unit read mux), -1.251 ns in capture (link registers at full rate); recovery and removal met | channel route 2, chip route 5 |
+| Hold at every corner | channel: +0.018 ns (fast). Chip: sign-off +0.031 ns (fast); flat timing of both levels -0.012 ns at the fast corner (15 scan inputs) | channel route 2, chip route 5 |
 | One edge every 3N+4 cycles per channel | `FIGURE edge_cycles 22` at N = 6 (limit 22) | bench run `test=workload` |
 | N from 6 to 10, nearest 31,500 instances | N = 6; 2 x 35,743 + 15,713 = 87,199 synthesized cells, so the planned total is missed at every N | plan, Sizes |
 | Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | 35,743 and 15,713 synthesized cells | `make channel-synth`, `make chip-synth` |
-| Eight chains within 2%, lockups at clock changes | 2,173 to 2,174 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 4 |
+| Eight chains within 2%, lockups at clock changes | 2,173 to 2,174 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 5 |
 | Starting utilization 52% in a square core | core 2,358.72 um square at 52.1% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.3% with scan flops | plan, Floorplan; `make check-chip` |
 | 250 um keep-out at the south-west core corner | placed as a blockage on every layer | chip floorplan |
 | Pad sides, 74 pads, one VDD and VSS pad per side | placed | `flow/tia_chip/pads.tcl` |
 | Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | signal layers set; Metal5 straps only over the SRAMs (see the power grid record) | chip power grid record |
-| Static IR drop at most 1% at the top (0.6% inside the channel) | channel 0.09% (1.08 mV); chip 1.11% on VDD and 1.08% on VSS with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power 1.59% | channel route 2, chip route 4, `make ir-combined` |
+| Static IR drop at most 1% at the top (0.6% inside the channel) | channel 0.09% (1.08 mV); chip 1.10% on VDD with the channels' power counted, VSS met; both levels added at 1.25 times the larger of functional, shift and BIST power 1.59% (route 4) | channel route 2, chip routes 4 and 5, `make ir-combined` |
 | BIST of all nine SRAMs, one SRAM per channel at a time | 20,757 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap` |
 | Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.8% (chip, route 4 sign-off); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 21 | `signoff run` |
 
