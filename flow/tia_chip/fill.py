@@ -107,6 +107,7 @@ def make_fill_cell(name, shapes):
 MIN_FILL = 1.0
 MAX_FILL = 5.0
 FILL_SPACE = 0.42
+GRID_STEP = 0.005
 
 
 def gap_fill(region, window, space):
@@ -127,6 +128,9 @@ def gap_fill(region, window, space):
     # Route 4's deck found pieces under 1 um wide at their corners and notches, pieces closer than 0.42 um, and
     # pieces off the grid where the seal ring's corners run at 45 degrees. Such pieces are dropped.
     pieces = pieces.rectilinear()
+    # Route 5's deck still found 239 rectilinear pieces off the grid at a pad ring corner, whose edges ran through
+    # points cut on its 45-degree edges: every vertex is snapped to the grid before the width and spacing tests.
+    pieces = pieces.snapped(units(GRID_STEP), units(GRID_STEP))
     bad = pieces.width_check(units(MIN_FILL)).polygons() + pieces.space_check(units(FILL_SPACE)).polygons()
     return pieces - pieces.interacting(bad.sized(1))
 
@@ -229,7 +233,7 @@ report("Activ and GatPoly: filled")
 # to 6.099 um, and fill_region aligns each pattern to the polygon that it fills, at any database unit. The shapes are
 # now rounded to the grid, and each fill placement is rounded to the nearest grid point: at most 2 nm, against 80 nm
 # or more of margin to every spacing rule.
-GRID = units(0.005)
+GRID = units(GRID_STEP)
 moved = 0
 for inst in list(top.each_inst()):
     if not inst.cell.name.startswith("fill_"):
@@ -258,13 +262,15 @@ for name, layer, sizes, space, distance in METALS:
         filler_region.merge()
         narrow = filler_region.width_check(units(MIN_FILL))
         close = filler_region.space_check(units(FILL_SPACE))
-        off_grid = filler_region.non_rectilinear()
-        report(f"{name} filler: {narrow.count()} narrow, {close.count()} close, {off_grid.count()} not rectilinear")
+        grid_step = units(GRID_STEP)
+        vertices = filler_region.grid_check(grid_step, grid_step)
+        off_grid = filler_region.non_rectilinear() + pya.Region([pair.bbox().enlarged(1, 1) for pair in vertices.each()])
+        report(f"{name} filler: {narrow.count()} narrow, {close.count()} close, {off_grid.count()} not rectilinear or off the grid")
         if narrow.is_empty() and close.is_empty() and off_grid.is_empty():
             break
         if attempt == 2:
             raise SystemExit(f"fill: {name} filler breaks the filler rules")
-        bad = (narrow.polygons() + close.polygons()).sized(1) + off_grid
+        bad = (narrow.polygons() + close.polygons()).sized(1) + off_grid.sized(1)
         pieces = pya.Region(top.shapes(filler))
         dropped = pieces.interacting(bad)
         top.shapes(filler).clear()
