@@ -114,7 +114,7 @@ The view annotation check stopped on a SPEF with one net removed.
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.
-``make flat-timing`` fails; its table is in the chip route 2 record.
+``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's and route 5's in theirs. On route 5, ``make gl-scan`` again passes 58 of 58 checks.
 
 Coverage
 --------
@@ -227,4 +227,5 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlist (``make gl-xcheck``) fails on its register probes: in both channels ``u_tdev.scaled_q``, ``difference_q``, ``square_operand`` and ``u_mtie.extreme_min``, ``extreme_max``, ``range_q`` are unknown after reset, because they load every cycle from SRAM read registers, which have no reset, and the kit's model reads an unwritten entry as X. No control output is unknown. The RTL check does not list these registers, and the netlist check keeps them until the specification says whether such data registers may hold unknown values before their first valid record.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.
-* Flat timing (``make flat-timing``, chip route 2) finds misses that the chip's sign-off on the channel's Liberty view also shows, and two it cannot see: the reset from the chip's synchronizer into the channels' clock-gate enables (-0.275 and -0.381 ns at the slow corner), and 0.09 ns inside each channel copy, whose clock arrives 0.9 ns after the top's register mean because the top's tree could not hang the channel clock pins early enough.
+* Flat timing (``make flat-timing``, chip route 5) finds misses that the chip's sign-off on the channel's Liberty view cannot see: the reset from the chip's synchronizer into u_ch1's clock-gate enable (-0.456 ns at the slow corner), and hold of -0.011 ns at the fast corner on the channels' own scan inputs. On route 2 the channels' clock came 0.9 ns after the top's register mean; on route 5 it comes 0.05 to 0.06 ns after it.
+* The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4.

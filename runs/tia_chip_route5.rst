@@ -113,3 +113,14 @@ check-bist-clock gl-scan THREADS=4``):
   (-0.011 ns) and one link register's scan input (-0.012 ns). The channels' registers see core_clk 0.048 and
   0.062 ns after the top's register mean at the slow corner.
 
+Causes found for the open items
+-------------------------------
+
+* Fanout 16 at ``clkbuf_0_u_shared_hl_gclk_south``: the tree builder's H-tree over the 69 sinks of hl_gclk's
+  south zone, a region 445 x 117 um, put buffers only at its fourth level, since every segment above was shorter
+  than the 200 um buffer distance, so the root drives the 16 fourth-level buffers directly. The clock stage needs a
+  fanout split of clock nets after the tree, as the kit's limit of 8 binds clock nets too.
+* Antenna: after three rounds of repair one repeater-chain net in a side channel keeps a Metal2 ratio of about 300
+  (route 4 and route 5 each one, on different nets); the repair leaves it at the same ratio in rounds two and three.
+  It has not been traced further.
+
