@@ -135,7 +135,7 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - -17.34 func (45 endpoints)
      - +0.031 fast (met at every corner)
      - 0
-     - 0 router markers, 1 antenna net, LVS clean; deck: 239 filler shapes off the grid at the north-east pad ring corner, one Metal1 density window under 25%
+     - 0 router markers, 1 antenna net, LVS clean; deck: 239 filler shapes off the grid at the north-east pad ring corner, one Metal1 density window under 25%; refilled: the density window only (SIGNOFF OPEN)
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route5.rst
 

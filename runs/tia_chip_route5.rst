@@ -87,6 +87,19 @@ The remaining off-grid shapes are rectilinear gap pieces whose edges pass throug
 on the 45-degree edges at the pad ring's corner; the fill's own check tested width, spacing and rectilinearity,
 not the grid.
 
+Refilled, and signed off again
+------------------------------
+
+The finish stage of the same routed database was run again with the fill of commit 03443f1, which snaps the gap
+pieces to the grid; the fill's own check found no filler fault after taking out 19, 2 and 1 pieces on Metal2,
+Metal4 and Metal5. The full sign-off was run again with ``--record`` from a checkout of commit 30949a8 (pending
+rows only), 12:00 to 12:58:
+
+   SIGNOFF OPEN tia_chip: 23 passed; open: routing, antenna, ir, drc, slack, electrical, levels
+
+Every miss is now on the pending list: the deck's only marker is the Metal1 density window at (1600, 800) um, and
+the others are as in the run above. The chip is not signed off.
+
 Own checks
 ----------
 

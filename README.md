@@ -15,10 +15,10 @@ The specification is the Lohja-TIA plan, with ports, packets and registers in th
 
 The design is not signed off.
 The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from 52% utilization.
-Both levels are routed to GDS with no router marker and no antenna net, and both have a full `signoff run`.
+Both levels are routed to GDS with no router marker, and both have a full `signoff run` with `--record`; both end SIGNOFF OPEN.
 
 * `tia_channel` (route 2, signed again on the rebuilt channel with `--record`): SIGNOFF OPEN. Every check passes except electrical, where two SRAM data inputs see too much slew and the partition's ports have no buffers. Its figures are in `runs/signoff.csv`.
-* `tia_chip` (route 5): SIGNOFF FAIL on the deck alone: 239 filler shapes off the 5 nm grid at one pad ring corner. 23 checks pass, among them LVS, equivalence, crossings, clocks, gate-level simulation and coverage; hold is met at every corner. Open, with pending rows: setup -0.770 ns (func) and -1.251 ns (capture), IR drop 1.10% on VDD, one Metal1 density window, a clock-tree root with fanout 16, one antenna net, the channel's own OPEN verdict and the routing layer. The figures are in `runs/tia_chip_route5.rst`; routes 3 and 4 in their own records.
+* `tia_chip` (route 5, refilled): SIGNOFF OPEN, so the chip is not signed off. 23 checks pass, among them LVS, equivalence, crossings, clocks, gate-level simulation and coverage; hold is met at every corner. Every miss is on the pending list: setup -0.770 ns (func) and -1.251 ns (capture), IR drop 1.10% on VDD, one Metal1 density window under 25%, a clock-tree root with fanout 16, one antenna net, the channel's own OPEN verdict and the routing-layer tool row. The figures are in `runs/tia_chip_route5.rst`; routes 3 and 4 in their own records.
 
 | Target | Measured | Run, commit |
 |---|---|---|
