@@ -18,7 +18,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core ring and grid
-# The ring takes the ten core supply pads, and TopMetal1 and TopMetal2 carry the current from it to the rows.
+# The ring takes the pad ring's supply rails, and TopMetal1 and TopMetal2 carry the current from it to the rows.
 # TopMetal1 repeats every 37.8 um so that both nets reach the rows in the 60 to 72 um channels beside the partitions.
 # Metal5 straps stay over the result buffer, because across the core they blocked the stacked vias from the rows
 # to TopMetal1 and pdngen left rows unconnected in the east channel (PDN-0179). The TopMetal2 straps are 20 um wide,
@@ -48,5 +48,9 @@ if {[catch {pdngen -failed_via_report $build/pdn_failed_vias.rpt} message]} {
     write_db $build/pdn_failed.odb
     error $message
 }
+
+# Join each core supply pad to its ring with wide straps
+source $::env(CHIP_FLOW)/pad_straps.tcl
+pad_straps
 
 save_stage pdn

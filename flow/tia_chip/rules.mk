@@ -78,7 +78,7 @@ chip-scan: chip-macros
 # Build the ring and the grid
 chip-pdn: chip-scan
 	@$(STAGE) chip-pdn $(CHIP_BUILD)/stamps/pdn $(CHIP_BUILD)/logs/pdn.log \
-	  $(CHIP_BUILD)/scan.odb $(CHIP_COMMON) flow/tia_chip/pdn.tcl -- \
+	  $(CHIP_BUILD)/scan.odb $(CHIP_COMMON) flow/tia_chip/pdn.tcl flow/tia_chip/pad_straps.tcl -- \
 	  $(CHIP_OPENROAD) flow/tia_chip/pdn.tcl
 
 # Place the capture registers and spread the rest
