@@ -11,8 +11,17 @@ puts "detail: before repair"
 report_worst_slack -max
 report_tns
 
+# Buffer the ports
+# A buffer beside each port pin decouples the partition's logic from the top's
+# wires and gives the views a defined drive and load at the edge. The clock
+# port keeps its tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Repair slew, capacitance and fanout
-repair_design
+# The margin covers the rise from placement estimates to routed wires: route 2
+# missed the SRAM data-input slew limit by up to 10% after extraction.
+repair_design -slew_margin 20
 
 # Repair setup
 # Hold waits for the clock tree, which sets the real skew.

@@ -67,8 +67,10 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
 write_db $scratch/global_route.odb
 
 # Repair on the global routes
-# Only the nets that repair and legalization touch are routed again.
-repair_design
+# Only the nets that repair and legalization touch are routed again. The slew
+# margin keeps the SRAM data inputs under their limit once the routed wires are
+# extracted (route 2: 0.653 ns against 0.595 ns at A_DIN).
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $scratch/congestion_design.rpt
