@@ -42,6 +42,9 @@ module tia_command_unit (
     reg  [15:0] refused_address_q;
     reg  [15:0] refused_count_q;
     reg  [15:0] pending_address_q;
+    reg         shared_read_q;
+    reg         shared_mapped_q;
+    reg  [31:0] shared_data_q;
     reg  [31:0] shared_data;
     reg         shared_mapped;
     wire [1:0]  target;
@@ -59,7 +62,10 @@ module tia_command_unit (
     assign to_shared = ~command_address[13] & (target == 2'd0);
 
     // Hold a read until the response queue has room, counting a push in flight
-    assign start = command_valid & ~waiting_q & (command_write | (response_space & ~response_push));
+    // A shared or unmapped read is answered one cycle after it starts: its data is registered next to the status
+    // registers it selects and then moved to the response register, so that no single cycle carries the address to
+    // those registers and the data back (the read took 9.2 ns at the slow corner on route 5, 8.47 ns allowed).
+    assign start = command_valid & ~waiting_q & ~shared_read_q & (command_write | (response_space & ~response_push));
     assign command_taken = start;
 
     assign ack = waiting_channel_q ? ch1_cfg_ack : ch0_cfg_ack;
@@ -106,10 +112,14 @@ module tia_command_unit (
             refused_address_q <= 16'd0;
             refused_count_q <= 16'd0;
             pending_address_q <= 16'd0;
+            shared_read_q <= 1'b0;
+            shared_mapped_q <= 1'b0;
+            shared_data_q <= 32'd0;
         end else begin
             ch0_cfg_req <= 1'b0;
             ch1_cfg_req <= 1'b0;
             response_push <= 1'b0;
+            shared_read_q <= 1'b0;
 
             // Issue a channel request, one outstanding in all
             if (start && to_channel) begin
@@ -123,17 +133,17 @@ module tia_command_unit (
                 pending_address_q <= command_address;
             end
 
-            // Answer shared and unmapped reads at once
+            // Take shared and unmapped reads, and answer them in the next cycle
             if (start && !command_write && !to_channel) begin
-                response_push <= 1'b1;
+                shared_read_q <= 1'b1;
+                shared_mapped_q <= to_shared & shared_mapped;
+                shared_data_q <= (to_shared & shared_mapped) ? shared_data : 32'd0;
+            end
 
-                if (to_shared && shared_mapped) begin
-                    response_status <= STATUS_DONE;
-                    response_data <= shared_data;
-                end else begin
-                    response_status <= STATUS_UNMAPPED;
-                    response_data <= 32'd0;
-                end
+            if (shared_read_q) begin
+                response_push <= 1'b1;
+                response_status <= shared_mapped_q ? STATUS_DONE : STATUS_UNMAPPED;
+                response_data <= shared_data_q;
             end
 
             // Take the channel answer
