@@ -145,6 +145,73 @@ clock_tree_synthesis -clk_nets [join $zone_nets] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $buffer_distance -apply_ndr none -no_insertion_delay
 
+# Split clock nets with more than eight loads
+# The tree builder obeys the fanout limit at its leaves only: where a zone's sinks lie closer together than the
+# buffer distance, an H-tree puts buffers at its last level alone, and its root then drives all of them (route 5:
+# 16 loads at the root of hl_gclk's south zone tree). Every load of such a net moves behind one of a group of new
+# buffers of the driver's size, so that all of them gain the same one buffer, and the zones are lined up after this.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit || [llength [$net getBTerms]]} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master findMTerm A] eq "NULL" || [$master findMTerm X] eq "NULL"} {
+            # Left to sign-off's fanout check, which names it
+            puts "clock fanout: [$net getName] keeps [llength $loads] loads behind [[$driver getInst] getName], which is no buffer"
+            continue
+        }
+        # Group the loads along the wider spread of their positions
+        set points [lmap iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            list $iterm $x $y
+        }]
+        set xs [lmap p $points {lindex $p 1}]
+        set ys [lmap p $points {lindex $p 2}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set groups [expr {int(ceil([llength $points] / double($limit)))}]
+        set size [expr {int(ceil([llength $points] / double($groups)))}]
+        for {set g 0} {$g < $groups} {incr g} {
+            set members [lrange $points [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+            set name "[$net getName]_split$g"
+            set buffer [odb::dbInst_create $block $master clkbuf_split_$name]
+            set group_net [odb::dbNet_create $block $name]
+            $group_net setSigType CLOCK
+            set sx 0
+            set sy 0
+            foreach member $members {
+                lassign $member iterm x y
+                $iterm disconnect
+                $iterm connect $group_net
+                incr sx $x
+                incr sy $y
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $group_net
+            $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+        }
+        puts "clock fanout: [$net getName] had [llength $loads] loads, now $groups buffers of [$master getName]"
+        incr split
+    }
+    return $split
+}
+split_clock_fanout 8
+global_connect
+detailed_placement -max_displacement {2000 600}
+
 # Drive the tree root from a buffer at the pad
 # The pad itself would drive the long wire to the root buffer at the middle of the sinks, at about 1.3 ns of slew,
 # and the root buffer alone would then take 2.1 ns.
@@ -505,6 +572,9 @@ set sram_arrival [hang_clock_pins result_ram [dict get $macro_pins u_shared/u_re
     [expr {$wrapper_mean - $sram_advance}] 2500.0]
 
 # Legalize the tree
+# The buffers hung on the tree above may have raised a net past the fanout limit.
+split_clock_fanout 8
+global_connect
 detailed_placement -max_displacement {2000 600}
 check_placement -verbose
 estimate_parasitics -placement

@@ -36,6 +36,8 @@ set signal_nets [lmap net [$block getNets] {
 puts "detours: [dict size $clock_nets] clock nets left to the tree"
 settle_partition_cells
 detailed_placement -max_displacement {2000 300}
+settle_crossing_cells
+detailed_placement -max_displacement {2000 300}
 split_zone_gates $signal_nets
 set signal_nets [lmap net [$block getNets] {
     expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]

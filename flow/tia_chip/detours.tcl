@@ -146,6 +146,120 @@ proc settle_partition_cells {} {
     return [llength $inside]
 }
 
+# Move a module's registers into a zone
+# A queue whose reader sits on the other side of u_ch1 closes a loop around the partition in one cycle: the
+# reader's take decision reads the queue's pointers and its pop returns to them. Route 5 missed setup so by
+# 0.70 ns (the result packer's drop count from u_result_input0's write pointer) and, in capture mode, by 1.25 ns
+# (the transmitter's index into u_response_queue's read pointer). Their readers, the result packer and the
+# transmitter, sit in the south band beside the result buffer and the host link pads, so the queues' registers
+# move there too, at the height mirrored about u_ch1, and only their write side crosses the partition. The gates
+# follow them in settle_crossing_cells.
+proc pull_registers {patterns zone} {
+    set block [ord::get_db_block]
+    set geometry [detour_geometry]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isSequential]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+                break
+            }
+        }
+        if {!$match} continue
+        lassign [$inst getLocation] x y
+        set here [detour_zone $geometry $x $y]
+        if {$here eq $zone || $here ni {spine south}} continue
+        set height [[$inst getMaster] getHeight]
+        dict with geometry {
+            if {$zone eq "south"} {
+                set new_y [expr {max([$core yMin], $lower_bottom - ($y - $lower_top) - $height)}]
+            } else {
+                set new_y [expr {$lower_top + ($lower_bottom - $y - $height)}]
+            }
+        }
+        $inst setLocation $x $new_y
+        incr moved
+    }
+    puts "detours: $moved registers of [join $patterns {, }] moved to the $zone"
+    return $moved
+}
+
+# Move gates to the side of a partition that holds their connections
+# Global placement is not timing driven here and sees the partitions only as blocked rows, so a gate can sit in the
+# spine with every connection in the south band, or the other way round, and a path then goes around u_ch1 once for
+# each such gate. On route 5 the capture-mode path from the transmitter's index register to the response queue went
+# around u_ch1 three times (-1.25 ns), through an inverter in the spine between two gates in the south band. A
+# combinational cell whose connections lie at least the given share on the far side of one partition moves there,
+# at the height mirrored about that partition, and the passes repeat until no cell moves. Nets with more pins than
+# max_pins are left out of the count, and so are registers, latches, clock gates and the repeaters.
+proc settle_crossing_cells {{share 0.67} {max_pins 16} {passes 4}} {
+    set block [ord::get_db_block]
+    set geometry [detour_geometry]
+    set core [$block getCoreArea]
+    set row [ord::microns_to_dbu 3.78]
+    set total_moved 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set moved [dict create]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+            if {[regexp {^sg13g2_(s?df|dl|.*lgcp|sighold|tie|antenna|fill|decap)} [$master getName]]} continue
+            if {[regexp {^(detour|clkbuf|clock_|cap_clock|core_clock)} [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set zone [detour_zone $geometry $x $y]
+            switch $zone {
+                spine   { set targets {south north} }
+                south   { set targets {spine} }
+                north   { set targets {spine} }
+                default { continue }
+            }
+            set votes [dict create spine 0 south 0 north 0 west 0 east 0 inside 0]
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > $max_pins} continue
+                foreach other $pins {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} continue
+                    lassign [$other_inst getLocation] ox oy
+                    dict incr votes [detour_zone $geometry $ox $oy]
+                    incr count
+                }
+                foreach port [$net getBTerms] {
+                    incr count
+                }
+            }
+            if {$count < 2} continue
+            foreach target $targets {
+                if {[dict get $votes $target] < $share * $count} continue
+                set height [[$inst getMaster] getHeight]
+                dict with geometry {
+                    switch $zone/$target {
+                        spine/south { set new_y [expr {max([$core yMin], $lower_bottom - ($y - $lower_top) - $height)}] }
+                        south/spine { set new_y [expr {min($upper_bottom - $height - $row, $lower_top + ($lower_bottom - $y - $height))}] }
+                        spine/north { set new_y [expr {min([$core yMax] - $height, $upper_top + ($upper_bottom - $y - $height))}] }
+                        north/spine { set new_y [expr {max($lower_top + $row, $upper_bottom - ($y - $upper_top) - $height)}] }
+                    }
+                }
+                $inst setLocation $x $new_y
+                dict incr moved $zone/$target
+                break
+            }
+        }
+        set count [tcl::mathop::+ 0 {*}[dict values $moved]]
+        puts "detours: crossing pass $pass moved $count cells ($moved)"
+        incr total_moved $count
+        if {$count == 0} break
+    }
+    return $total_moved
+}
+
 # Give a gate a copy on the other side of a partition
 # A gate whose loads lie in both the spine and the south band sends every path through it around u_ch1 once for the
 # far side, and twice when its own inputs come from that side. On route 4 the reset gate of the read-side

@@ -60,8 +60,12 @@ report(f"{top.name}, die {top.bbox().width() * dbu:.2f} x {top.bbox().height() *
 # SRAMs and pads keep every fill out. The channels and the standard cells keep out only the front-end fill, whose
 # rules count from shapes inside them; metal fill goes between the channels' own wires. The seal ring lies outside
 # the fill area already.
+# Metal1 is kept out of the standard cells only: inside a channel's outline that is its own cells, so that the SRAM
+# halos and blocked rows inside the channels take Metal1 fill too (route 5 left one 800 um window over u_ch1 at
+# 24.55% of the 25% it needs).
 macros = pya.Region()
 cells = pya.Region()
+metal1_cells = pya.Region()
 seal_rings = []
 for inst in top.each_inst():
     if inst.cell.name.startswith("sealring"):
@@ -74,14 +78,21 @@ for inst in top.each_inst():
         cells += box
     if inst.cell.name.startswith("tia_channel"):
         for inner in inst.cell.each_inst():
+            inner_box = pya.Region(inner.bbox()).transformed(inst.cplx_trans)
             if inner.cell.name.startswith(MACRO_PREFIXES):
-                macros += pya.Region(inner.bbox()).transformed(inst.cplx_trans)
+                macros += inner_box
+            elif inner.cell.name.startswith("sg13g2_"):
+                metal1_cells += inner_box
+    elif not inst.cell.name.startswith(MACRO_PREFIXES):
+        metal1_cells += box
 # The keep-out takes no fill at all
 macros += pya.Region(keepout_box)
 report(f"keep-out {keepout_box.left * dbu:.2f}, {keepout_box.bottom * dbu:.2f} to {keepout_box.right * dbu:.2f}, {keepout_box.top * dbu:.2f} um")
 macros.merge()
 cells.merge()
-report(f"{macros.count()} SRAM and pad outlines, {cells.count()} merged cell and channel outlines")
+metal1_cells.merge()
+report(f"{macros.count()} SRAM and pad outlines, {cells.count()} merged cell and channel outlines, "
+       f"{metal1_cells.count()} merged cell outlines for Metal1")
 
 
 def drawn(index, window, depth):
@@ -153,9 +164,9 @@ report(f"{len(tiles)} tiles of {TILE:.0f} um")
 # shapes, with the smaller ones. What is left over counts both the rest of the polygons that took a shape and the
 # polygons that took none: until route 3 the second kind was dropped, so the smaller shapes never saw the gaps too
 # small for a 5 um square. Tiles keep half a spacing from their edges, so shapes of neighbouring tiles never
-# merge into one wider than the kit allows. Metal1 is filled only outside the cells and channels, whose rails and cell
-# shapes already hold its density. Above Metal1 the keep-out reads two levels down, because the channels' vias are
-# cells of their own.
+# merge into one wider than the kit allows. Metal1 is filled only outside the standard cells, whose rails and cell
+# shapes already hold its density, the channels' cells included. The keep-out reads two levels down, because the
+# channels' vias and cells are cells of their own.
 for name, layer, sizes, space, distance in METALS:
     index = layout.layer(layer, 0)
     filler = layout.layer(layer, FILLER)
@@ -167,9 +178,9 @@ for name, layer, sizes, space, distance in METALS:
         cells_by_size.append((cell, fc_box))
     margin_vector = pya.Vector(units(space), units(space))
     half_space = units(space / 2)
-    outlines = macros + cells if name == "Metal1" else macros
+    outlines = macros + metal1_cells if name == "Metal1" else macros
     outline_keepout = outlines.sized(units(distance))
-    depth = 1 if name == "Metal1" else 2
+    depth = 2
     started = time.time()
     for window in tiles:
         window_region = (pya.Region(window.enlarged(-half_space, -half_space)) & area) - outline_keepout

@@ -29,13 +29,15 @@ detailed_route -output_drc $scratch/route_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 
 # Repair antennas on the routed wires
-# Each round clears the fill to make room for diodes and routes the changed nets once more.
+# Each round clears the fill to make room for diodes and routes the changed nets once more. Routes 4 and 5 each kept
+# one repeater chain net over the limit after three rounds (Metal2 ratio 301 and 314), so later rounds aim 30% under
+# the limit, and up to five rounds run.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set round 0
-while {[check_antennas -report_file $scratch/antenna_$round.rpt] && $round < 3} {
+while {[check_antennas -report_file $scratch/antenna_$round.rpt] && $round < 5} {
     incr round
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin [expr {$round == 1 ? 10 : 30}]
     detailed_placement -max_displacement {2000 300}
     filler_placement $fill_cells
     global_connect
