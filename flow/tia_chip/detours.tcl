@@ -146,48 +146,6 @@ proc settle_partition_cells {} {
     return [llength $inside]
 }
 
-# Move a module's registers into a zone
-# A queue whose reader sits on the other side of u_ch1 closes a loop around the partition in one cycle: the
-# reader's take decision reads the queue's pointers and its pop returns to them. Route 5 missed setup so by
-# 0.70 ns (the result packer's drop count from u_result_input0's write pointer) and, in capture mode, by 1.25 ns
-# (the transmitter's index into u_response_queue's read pointer). Their readers, the result packer and the
-# transmitter, sit in the south band beside the result buffer and the host link pads, so the queues' registers
-# move there too, at the height mirrored about u_ch1, and only their write side crosses the partition. The gates
-# follow them in settle_crossing_cells.
-proc pull_registers {patterns zone} {
-    set block [ord::get_db_block]
-    set geometry [detour_geometry]
-    set core [$block getCoreArea]
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isSequential]} continue
-        set name [string map {\\ {}} [$inst getName]]
-        set match 0
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set match 1
-                break
-            }
-        }
-        if {!$match} continue
-        lassign [$inst getLocation] x y
-        set here [detour_zone $geometry $x $y]
-        if {$here eq $zone || $here ni {spine south}} continue
-        set height [[$inst getMaster] getHeight]
-        dict with geometry {
-            if {$zone eq "south"} {
-                set new_y [expr {max([$core yMin], $lower_bottom - ($y - $lower_top) - $height)}]
-            } else {
-                set new_y [expr {$lower_top + ($lower_bottom - $y - $height)}]
-            }
-        }
-        $inst setLocation $x $new_y
-        incr moved
-    }
-    puts "detours: $moved registers of [join $patterns {, }] moved to the $zone"
-    return $moved
-}
-
 # Move gates to the side of a partition that holds their connections
 # Global placement is not timing driven here and sees the partitions only as blocked rows, so a gate can sit in the
 # spine with every connection in the south band, or the other way round, and a path then goes around u_ch1 once for
