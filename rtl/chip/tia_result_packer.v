@@ -27,6 +27,7 @@ module tia_result_packer (
 
     reg         busy_q;
     reg         dropping_q;
+    reg         drop_pending_q;
     reg         channel_q;
     reg         last_channel_q;
     reg         header_due_q;
@@ -79,9 +80,12 @@ module tia_result_packer (
     assign write_data = header_write ? {23'd0, channel_q, count_q} : head_data;
     assign idle = ~busy_q & ~header_due_q;
 
+    // A dropped record is counted one cycle after its last word, so that the count's enable is a register and not
+    // the take decision, which depends on the result inputs across u_ch1 (route 5: -0.70 ns at the slow corner into
+    // records_dropped_q). A clear in that cycle adds the pending record to the count it keeps.
     assign records_total = {1'b0, records_q} + {10'd0, header_pending};
     assign dropped_plus_one = {1'b0, records_dropped_q} + 17'd1;
-    assign dropped_plus_cleared = {1'b0, records_dropped_q} + {6'd0, records_total};
+    assign dropped_plus_cleared = {1'b0, records_dropped_q} + {6'd0, records_total} + {16'd0, drop_pending_q};
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -94,6 +98,7 @@ module tia_result_packer (
             commit_pointer_q <= 10'd0;
             records_q <= 10'd0;
             records_dropped_q <= 16'd0;
+            drop_pending_q <= 1'b0;
         end else if (clear) begin
             busy_q <= 1'b0;
             header_due_q <= 1'b0;
@@ -101,7 +106,14 @@ module tia_result_packer (
             commit_pointer_q <= 10'd0;
             records_q <= 10'd0;
             records_dropped_q <= dropped_plus_cleared[16] ? 16'hFFFF : dropped_plus_cleared[15:0];
+            drop_pending_q <= 1'b0;
         end else begin
+            drop_pending_q <= 1'b0;
+
+            if (drop_pending_q && !dropped_plus_one[16]) begin
+                records_dropped_q <= dropped_plus_one[15:0];
+            end
+
             if (start) begin
                 busy_q <= 1'b1;
                 dropping_q <= ~fits;
@@ -118,9 +130,7 @@ module tia_result_packer (
                 last_channel_q <= channel;
 
                 if (dropping_q) begin
-                    if (!dropped_plus_one[16]) begin
-                        records_dropped_q <= dropped_plus_one[15:0];
-                    end
+                    drop_pending_q <= 1'b1;
                 end else begin
                     header_due_q <= 1'b1;
                 end
