@@ -15,14 +15,27 @@ module tia_response_queue (
 );
 
     reg  [33:0] entry_q [0:3];
+    reg  [33:0] head_q;
+    reg         head_valid_q;
     reg  [2:0]  write_pointer_q;
     reg  [2:0]  read_pointer_q;
     wire [2:0]  occupancy;
+    wire        stored;
+    wire        load;
 
     // Push on the core clock, pop on the link clock
     assign occupancy = write_pointer_q - read_pointer_q;
     assign space = (occupancy != 3'd4);
-    assign available = (occupancy != 3'd0);
+    assign stored = (occupancy != 3'd0);
+
+    // Hand the transmitter its response from a register of its own
+    // The transmitter sits in the south band beside the host link pads and the entries beside the command unit, so
+    // in capture mode, where the link registers run at the core rate, the pop would return to the read pointer in
+    // the same cycle in which the pointer chose the head (route 5: -1.25 ns at the slow corner). The head register
+    // takes the oldest entry whenever it is empty or popped, one link cycle after the push, and the queue holds one
+    // response more.
+    assign load = stored & (~head_valid_q | pop);
+    assign available = head_valid_q;
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -41,12 +54,32 @@ module tia_response_queue (
     always @(posedge hl_gclk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             read_pointer_q <= 3'd0;
-        end else if (pop) begin
-            read_pointer_q <= read_pointer_q + 3'd1;
+            head_valid_q <= 1'b0;
+        end else begin
+            if (load) begin
+                read_pointer_q <= read_pointer_q + 3'd1;
+            end
+            if (pop || !head_valid_q) begin
+                head_valid_q <= stored;
+            end
         end
     end
 
-    assign head_status = entry_q[read_pointer_q[1:0]][33:32];
-    assign head_data = entry_q[read_pointer_q[1:0]][31:0];
+    always @(posedge hl_gclk) begin
+        if (load) begin
+            head_q <= entry_q[read_pointer_q[1:0]];
+        end
+    end
+
+    assign head_status = head_q[33:32];
+    assign head_data = head_q[31:0];
+
+    // Check that the transmitter pops only a response it holds
+    always @(posedge hl_gclk) begin
+        if (pop) begin
+            assert (head_valid_q)
+            else $error("tia_response_queue: pop with no response held");
+        end
+    end
 
 endmodule
