@@ -169,12 +169,16 @@ set_false_path -hold -from $reset_ports
 # Every path between cap_clk or tck and core_clk ends on a two-stage synchronizer or on data that a synchronized
 # flag qualifies. The Gray pointers need their bits within one period of the faster clock, so each crossing is
 # bounded to 8 ns, inside the core period, and has no hold check.
+# The link clocks hl_gclk and hl_ogclk are core_clk gated, so they take the same bounds against cap_clk. Their only
+# paths to or from cap_clk are the scan path through a lockup latch where a placement-ordered chain changes from a
+# link register to a capture register; in the mission modes scan_en is low, so no value passes it.
 set crossing_bound 8.0
 if {$mission} {
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -to [get_clocks core_clk]
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_clk]
-    set_false_path -hold -from [get_clocks cap_clk] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_clk]
+    set core_clocks [get_clocks {core_clk hl_gclk hl_ogclk}]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -to $core_clocks
+    set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to [get_clocks cap_clk]
+    set_false_path -hold -from [get_clocks cap_clk] -to $core_clocks
+    set_false_path -hold -from $core_clocks -to [get_clocks cap_clk]
 }
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
