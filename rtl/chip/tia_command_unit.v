@@ -46,6 +46,13 @@ module tia_command_unit (
     reg         shared_mapped_q;
     reg  [31:0] shared_data_q;
     reg  [31:0] shared_data;
+    reg  [2:0]  chip_status_q;
+    reg  [15:0] drop_count0_q;
+    reg  [15:0] drop_count1_q;
+    reg  [15:0] bad_packets_q;
+    reg  [15:0] records_dropped_q;
+    reg  [9:0]  bist_status_q;
+    reg  [15:0] packet_aborts_q;
     reg         shared_mapped;
     wire [1:0]  target;
     wire        to_channel;
@@ -72,6 +79,31 @@ module tia_command_unit (
     assign busy = waiting_channel_q ? ch1_cfg_busy : ch0_cfg_busy;
     assign rdata = waiting_channel_q ? ch1_cfg_rdata : ch0_cfg_rdata;
 
+    // Take a copy of the status inputs every cycle
+    // Their sources lie on both sides of u_ch1, and route 6 still read -0.77 ns at the slow corner from the command
+    // address into shared_data_q, because the read mux sat with its sources across the partition from the address
+    // and from the register. With local copies the mux and both of its registers sit together; a read returns the
+    // values of one cycle earlier.
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            chip_status_q <= 3'd0;
+            drop_count0_q <= 16'd0;
+            drop_count1_q <= 16'd0;
+            bad_packets_q <= 16'd0;
+            records_dropped_q <= 16'd0;
+            bist_status_q <= 10'd0;
+            packet_aborts_q <= 16'd0;
+        end else begin
+            chip_status_q <= chip_status;
+            drop_count0_q <= drop_count0;
+            drop_count1_q <= drop_count1;
+            bad_packets_q <= bad_packets;
+            records_dropped_q <= records_dropped;
+            bist_status_q <= bist_status;
+            packet_aborts_q <= packet_aborts;
+        end
+    end
+
     // Decode the shared registers
     always @(*) begin
         shared_mapped = 1'b1;
@@ -79,15 +111,15 @@ module tia_command_unit (
 
         case (command_address[12:0])
             13'h000: shared_data = 32'h54494101;
-            13'h001: shared_data = {29'd0, chip_status};
-            13'h002: shared_data = {16'd0, drop_count0};
-            13'h003: shared_data = {16'd0, drop_count1};
-            13'h004: shared_data = {16'd0, bad_packets};
-            13'h005: shared_data = {16'd0, records_dropped};
+            13'h001: shared_data = {29'd0, chip_status_q};
+            13'h002: shared_data = {16'd0, drop_count0_q};
+            13'h003: shared_data = {16'd0, drop_count1_q};
+            13'h004: shared_data = {16'd0, bad_packets_q};
+            13'h005: shared_data = {16'd0, records_dropped_q};
             13'h006: shared_data = {16'd0, refused_count_q};
             13'h007: shared_data = {15'd0, refused_valid_q, refused_address_q};
-            13'h008: shared_data = {22'd0, bist_status};
-            13'h009: shared_data = {16'd0, packet_aborts};
+            13'h008: shared_data = {22'd0, bist_status_q};
+            13'h009: shared_data = {16'd0, packet_aborts_q};
             default: shared_mapped = 1'b0;
         endcase
     end
