@@ -78,6 +78,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
      - 2208.00 x 895.86 um, 69.5%
      - tia_channel_route2.rst
+   * - tia_channel
+     - route 3 (port buffers, 20% slew margin)
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +0.124 (sign-off, extracted, slow)
+     - 0
+     - +0.021 fast
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - 2208.00 x 895.86 um
+     - tia_channel_route3.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
