@@ -228,6 +228,12 @@ proc split_zone_gates {nets {min_loads 8}} {
     set block [ord::get_db_block]
     set geometry [detour_geometry]
     set copies 0
+    # A copy's input comes from the same zone when its driver has a copy there too
+    # Route 8 copied a decode gate to the south band and later copied one of its loads to the spine, whose copy then
+    # took its input from the south copy: spine to south and back in one path (-0.30 ns at ev_data). Each copy
+    # records the net that carries the same value on the other side, and a later copy takes that net.
+    set equivalent [dict create]
+    set rewired 0
     foreach net $nets {
         if {[llength [$net getBTerms]] || [$net isDoNotTouch]} {
             continue
@@ -275,9 +281,16 @@ proc split_zone_gates {nets {min_loads 8}} {
             if {$input_net eq "NULL" || ![$iterm isInputSignal]} {
                 continue
             }
+            set key [list [$input_net getName] $far]
+            if {[dict exists $equivalent $key]} {
+                set input_net [$block findNet [dict get $equivalent $key]]
+                incr rewired
+            }
             [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
         }
         [$copy findITerm [[lindex $outputs 0] getName]] connect $copy_net
+        dict set equivalent [list [$net getName] $far] [$copy_net getName]
+        dict set equivalent [list [$copy_net getName] $zone] [$net getName]
         set sum_x 0
         set sum_y 0
         foreach iterm $far_loads {
@@ -291,7 +304,7 @@ proc split_zone_gates {nets {min_loads 8}} {
         $copy setPlacementStatus PLACED
         incr copies
     }
-    puts "detours: $copies gates copied to the far side of u_ch1"
+    puts "detours: $copies gates copied to the far side of u_ch1, $rewired copy inputs taken from an earlier copy"
     return $copies
 }
 

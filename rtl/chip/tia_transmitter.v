@@ -9,7 +9,7 @@ module tia_transmitter (
     input  wire        response_available,
     input  wire [1:0]  response_status,
     input  wire [31:0] response_data,
-    output wire        response_pop,
+    output reg         response_pop,
     input  wire        header_valid,
     input  wire        header_channel,
     input  wire [7:0]  header_count,
@@ -37,6 +37,7 @@ module tia_transmitter (
     reg  [23:0] word_rest_q;
     reg  [10:0] stalled_q;
     reg  [7:0]  offer_data_q;
+    wire        response_done;
     reg         offer_valid_q;
     reg  [7:0]  next_data;
     reg         next_valid;
@@ -66,7 +67,7 @@ module tia_transmitter (
 
         case (packet_q)
             PACKET_NONE: begin
-                if (response_available) begin
+                if (response_available && !response_pop) begin
                     start_response = 1'b1;
                     next_data = 8'h72;
                     next_valid = 1'b1;
@@ -116,7 +117,12 @@ module tia_transmitter (
     // Abort a stalled record only when BIST needs the buffer
     assign abort_now = (packet_q == PACKET_RECORD) & ~aborted_q & hold & stalled_q[10];
     assign aborts_plus_one = {1'b0, packet_aborts_q} + 17'd1;
-    assign response_pop = advance & finish & (packet_q == PACKET_RESPONSE);
+    // Pop the response queue from a register
+    // The queue's entries sit beside the command unit, across u_ch1 from this unit, and in capture mode the link
+    // registers run at the core rate: route 8 read -1.47 ns at the slow corner from here through the pop into the
+    // queue's head register. The pop now leaves a register one link cycle after the response's last byte, and no
+    // new response starts in that cycle, while the queue still shows the popped one.
+    assign response_done = advance & finish & (packet_q == PACKET_RESPONSE);
     assign record_active = (packet_q == PACKET_RECORD) & ~aborted_q;
 
     always @(posedge hl_gclk or negedge core_reset_n) begin
@@ -134,7 +140,10 @@ module tia_transmitter (
             stalled_q <= 11'd0;
             offer_data_q <= 8'd0;
             offer_valid_q <= 1'b0;
+            response_pop <= 1'b0;
         end else begin
+            response_pop <= response_done;
+
             // Count link cycles of hl_out_ready low inside a record
             if (packet_q != PACKET_RECORD || hl_out_ready) begin
                 stalled_q <= 11'd0;
