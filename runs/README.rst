@@ -148,10 +148,6 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 1 antenna net, LVS clean; deck: 239 filler shapes off the grid at the north-east pad ring corner, one Metal1 density window under 25%; refilled: the density window only (SIGNOFF OPEN)
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route5.rst
-
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 2), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 5).
-
-Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
    * - tia_chip
      - route 6 (supply pad straps, clock fanout split, gates settled across u_ch1)
      - routed, filled and sealed GDS; timing, clocks, electrical, antenna, IR and power checks only
@@ -162,3 +158,7 @@ Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``t
      - 0 router markers, 0 antenna nets; deck and LVS not run
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route6.rst
+
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 5).
+
+Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
