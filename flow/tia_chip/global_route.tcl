@@ -53,8 +53,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
+    # The chain nets stay dont_touch for repair until detailed routing releases them
     lassign [$inst getLocation] x y
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     add_diode $net $x $y
+    $net setDoNotTouch $kept
     incr chain_diodes
 }
 puts "global route: $chain_diodes diodes at the repeater chains' inputs"
