@@ -39,29 +39,6 @@ foreach channel {u_ch0 u_ch1} {
     }
 }
 puts "global route: $diode_count diodes at the channel edges"
-
-# Protect the repeater chains
-# Their hops run up to 450 um on Metal2 and Metal3 in the side channels, and each of routes 4, 5 and 9 kept one such
-# net over the Metal2 ratio (280 to 314 against 200) after every round of repair that followed detailed routing,
-# while each round moved the violation to another chain net. A diode goes beside every repeater's input.
-set chain_diodes 0
-foreach inst [$block getInsts] {
-    if {![string match detour_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    # The chain nets stay dont_touch for repair until detailed routing releases them
-    lassign [$inst getLocation] x y
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    add_diode $net $x $y
-    $net setDoNotTouch $kept
-    incr chain_diodes
-}
-puts "global route: $chain_diodes diodes at the repeater chains' inputs"
 detailed_placement -max_displacement {2000 300}
 global_connect
 check_placement -verbose
