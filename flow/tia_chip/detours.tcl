@@ -146,47 +146,6 @@ proc settle_partition_cells {} {
     return [llength $inside]
 }
 
-# Move a unit's registers into a zone
-# Global placement is not timing driven, so a register that feeds or takes a mux across u_ch1 may land on either
-# side. On route 9 the command unit's copies of the status inputs and its read-data register sat in the south band
-# with the read mux, across u_ch1 from the command address, and the read went around the partition twice in one
-# cycle (-0.75 ns at shared_data_q). The unit's registers move to the spine, at the height mirrored about u_ch1,
-# before the chains are stitched; only their own inputs from the south band then cross the partition, and the mux
-# gates follow them in settle_crossing_cells.
-proc pull_registers {patterns zone} {
-    set block [ord::get_db_block]
-    set geometry [detour_geometry]
-    set core [$block getCoreArea]
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isSequential]} continue
-        set name [string map {\\ {}} [$inst getName]]
-        set match 0
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set match 1
-                break
-            }
-        }
-        if {!$match} continue
-        lassign [$inst getLocation] x y
-        set here [detour_zone $geometry $x $y]
-        if {$here eq $zone || $here ni {spine south}} continue
-        set height [[$inst getMaster] getHeight]
-        dict with geometry {
-            if {$zone eq "south"} {
-                set new_y [expr {max([$core yMin], $lower_bottom - ($y - $lower_top) - $height)}]
-            } else {
-                set new_y [expr {$lower_top + ($lower_bottom - $y - $height)}]
-            }
-        }
-        $inst setLocation $x $new_y
-        incr moved
-    }
-    puts "detours: $moved registers of [join $patterns {, }] moved to the $zone"
-    return $moved
-}
-
 # Move gates to the side of a partition that holds their connections
 # Global placement is not timing driven here and sees the partitions only as blocked rows, so a gate can sit in the
 # spine with every connection in the south band, or the other way round, and a path then goes around u_ch1 once for

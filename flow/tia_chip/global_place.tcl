@@ -134,8 +134,4 @@ puts "link clock gate [$link_gate getName] at [lmap value [$link_gate getLocatio
 # Timing is repaired after detailed placement instead.
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
-# Keep the command unit in the spine
-source $::env(CHIP_FLOW)/detours.tcl
-pull_registers {u_shared/u_command_unit/*} spine
-
 save_stage global_place

@@ -84,7 +84,7 @@ chip-pdn: chip-scan
 # Place the capture registers and spread the rest
 chip-global: chip-pdn
 	@$(STAGE) chip-global $(CHIP_BUILD)/stamps/global_place $(CHIP_BUILD)/logs/global_place.log \
-	  $(CHIP_BUILD)/pdn.odb $(CHIP_TIMED) flow/tia_chip/global_place.tcl flow/tia_chip/detours.tcl -- \
+	  $(CHIP_BUILD)/pdn.odb $(CHIP_TIMED) flow/tia_chip/global_place.tcl -- \
 	  $(CHIP_OPENROAD) flow/tia_chip/global_place.tcl
 
 # Stitch the chains by location
