@@ -196,6 +196,85 @@ proc pad_straps {} {
             error "pad straps: no room for a strap at [$inst getName]"
         }
 
+        # Close the gaps to the same net's shapes
+        # Route 8's deck found a 0.48 um notch between a finger and a TopMetal1 stripe of its own net (TM1.b, 1.64 um).
+        # A piece that ends less than 2 um from such a shape takes it in, if it stays within the widest piece and clear
+        # of the other net, and otherwise keeps 2 um from it.
+        set friends {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set uv [to_uv $side [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[lindex $uv 0] < $u1 && [lindex $uv 1] > $u0} {
+                    lappend friends [lrange $uv 2 3]
+                }
+            }
+        }
+        set near [expr {round(2.0 * $dbu)}]
+        set snapped {}
+        foreach piece $pieces {
+            lassign $piece a b
+            foreach friend $friends {
+                lassign $friend f0 f1
+                if {$f1 <= $a && $a - $f1 < $near} {
+                    if {$b - $f0 <= $piece_max && [subtract_intervals [list [list $f0 $a]] $blocked] eq [list [list $f0 $a]]} {
+                        set a $f0
+                    } else {
+                        set a [expr {$f1 + $near}]
+                    }
+                }
+                if {$f0 >= $b && $f0 - $b < $near} {
+                    if {$f1 - $a <= $piece_max && [subtract_intervals [list [list $b $f1]] $blocked] eq [list [list $b $f1]]} {
+                        set b $f1
+                    } else {
+                        set b [expr {$f0 - $near}]
+                    }
+                }
+            }
+            if {$b - $a >= $piece_min} {
+                lappend snapped [list $a $b]
+            }
+        }
+        set pieces $snapped
+        if {[llength $pieces] == 0} {
+            error "pad straps: no room for a strap at [$inst getName] once clear of its own net"
+        }
+
+        # Take out the same net's TopVia2 arrays where the new arrays go
+        # pdngen's vias where a core strap of this net crosses the ring lie inside a piece's overlap with the ring, and
+        # their cuts stood closer than 1.06 um to the new array's (route 8: 432 TV2.b markers). The new array joins the
+        # same shapes.
+        set via_areas {}
+        foreach piece $pieces {
+            lassign $piece v0 v1
+            if {$rail_vias} {
+                lappend via_areas [from_uv $side [lindex $rail 0] [lindex $rail 1] $v0 $v1]
+            }
+            if {$ring_vias} {
+                lappend via_areas [from_uv $side [lindex $ring_u 0] [lindex $ring_u 1] $v0 $v1]
+            }
+        }
+        set reach [expr {round(1.2 * $dbu)}]
+        foreach swire [$net getSWires] {
+            set gone {}
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                if {![[$box getBlockVia] hasParams]
+                    || [[[$box getBlockVia] getViaParams] getCutLayer] ne [$tech findLayer TopVia2]} continue
+                foreach area $via_areas {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach &&
+                        [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach} {
+                        lappend gone $box
+                        break
+                    }
+                }
+            }
+            if {[llength $gone]} {
+                incr removed [rebuild_swire $swire $gone]
+            }
+        }
+
         # Draw the pieces and their vias
         set swire [odb::dbSWire_create $net ROUTED]
         foreach piece $pieces {
@@ -256,6 +335,81 @@ proc pad_straps {} {
         $pin setPlacementStatus FIRM
     }
     puts "pad straps: $unpinned port shapes on the straps taken out, [llength $added_straps] added"
+
+    # Check the TopVia2 cuts around the pads
+    set faults [check_top_via_cuts [expr {round(1.06 * $dbu)}]]
+    if {$faults > 0} {
+        error "pad straps: $faults pairs of TopVia2 cuts closer than 1.06 um outside the core ring"
+    }
+    puts "pad straps: TopVia2 cuts outside the core ring at least 1.06 um apart"
+}
+
+# Count pairs of TopVia2 cuts of the supply nets, outside the core, that stand closer than the kit's spacing
+# Cuts of one array are on their own pitch; pairs from two arrays are what the deck's TV2.b rule finds.
+proc check_top_via_cuts {space} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set cuts {}
+    set array 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                set via [$box getBlockVia]
+                if {![$via hasParams] || [[[$via getViaParams] getCutLayer] getName] ne "TopVia2"} continue
+                if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+                    [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} continue
+                incr array
+                set params [$via getViaParams]
+                set cut_x [$params getXCutSize]
+                set cut_y [$params getYCutSize]
+                set pitch_x [expr {$cut_x + [$params getXCutSpacing]}]
+                set pitch_y [expr {$cut_y + [$params getYCutSpacing]}]
+                set cols [$params getNumCutCols]
+                set rows [$params getNumCutRows]
+                lassign [$box getViaXY] cx cy
+                set left [expr {$cx + [$params getXOrigin] - ($cols * $pitch_x - [$params getXCutSpacing]) / 2}]
+                set bottom [expr {$cy + [$params getYOrigin] - ($rows * $pitch_y - [$params getYCutSpacing]) / 2}]
+                for {set c 0} {$c < $cols} {incr c} {
+                    for {set r 0} {$r < $rows} {incr r} {
+                        set x0 [expr {$left + $c * $pitch_x}]
+                        set y0 [expr {$bottom + $r * $pitch_y}]
+                        lappend cuts [list $array $x0 $y0 [expr {$x0 + $cut_x}] [expr {$y0 + $cut_y}]]
+                    }
+                }
+            }
+        }
+    }
+    # Bucket the cuts on a coarse grid so that only neighbours are compared
+    set cell 10000
+    set grid [dict create]
+    foreach cut $cuts {
+        lassign $cut id x0 y0 x1 y1
+        dict lappend grid [list [expr {$x0 / $cell}] [expr {$y0 / $cell}]] $cut
+    }
+    set faults 0
+    foreach cut $cuts {
+        lassign $cut id x0 y0 x1 y1
+        set gx [expr {$x0 / $cell}]
+        set gy [expr {$y0 / $cell}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+                if {![dict exists $grid $key]} continue
+                foreach other [dict get $grid $key] {
+                    lassign $other oid ox0 oy0 ox1 oy1
+                    if {$oid <= $id} continue
+                    set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+                    set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+                    if {$gap_x < $space && $gap_y < $space} {
+                        incr faults
+                    }
+                }
+            }
+        }
+    }
+    puts "pad straps: [llength $cuts] TopVia2 cuts in $array arrays outside the core checked"
+    return $faults
 }
 
 # Copy a special wire without the given shapes, and destroy the old one
