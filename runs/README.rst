@@ -158,6 +158,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 antenna nets; deck and LVS not run
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route6.rst
+   * - tia_chip
+     - route 8 (head registers in the result and response queues, two-cycle shared reads)
+     - routed, filled and sealed GDS, full sign-off
+     - -0.297 func and bist, -1.470 capture (sign-off, extracted, slow)
+     - -0.96 func (9 endpoints)
+     - +0.017 fast
+     - 0
+     - 0 router markers, 0 antenna nets, LVS clean; deck: 432 TV2.b and 2 TM1.b markers at the pad straps
+     - core 2358.72 um at 52.1%, die 3144.96 um
+     - tia_chip_route8.rst
 
 Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 5).
 

@@ -2,32 +2,32 @@ name,figure,value
 tia_channel,bench_bist_cycles,20757
 tia_channel,bench_edge_cycles,22
 tia_channel,bench_intervals,6
-tia_channel,cell_area_um2,846205
+tia_channel,cell_area_um2,845607
 tia_channel,core_area_um2,1.97806e+06
 tia_channel,die_area_um2,1.97806e+06
 tia_channel,excepted_endpoints,0
 tia_channel,exceptions,4
-tia_channel,hold_slack_ns,0.021338
+tia_channel,hold_slack_ns,0.018093
 tia_channel,period_ns,8.4745
-tia_channel,power_mw,53.9426
-tia_channel,setup_slack_ns,0.124042
+tia_channel,power_mw,53.9912
+tia_channel,setup_slack_ns,0.10075
 tia_channel,synth_cells,45516
 tia_channel,timed_endpoints,86280
-tia_channel,wire_length_um,2.91884e+06
-tia_chip,bench_bist_cycles,20757
+tia_channel,wire_length_um,2.9128e+06
+tia_chip,bench_bist_cycles,20693
 tia_chip,bench_edge_cycles,22
 tia_chip,bench_intervals,6
-tia_chip,cell_area_um2,458978
+tia_chip,cell_area_um2,469951
 tia_chip,core_area_um2,5.56356e+06
 tia_chip,die_area_um2,9.89077e+06
 tia_chip,edge_cycle_margin,0
-tia_chip,excepted_endpoints,5507
+tia_chip,excepted_endpoints,5638
 tia_chip,exceptions,28
-tia_chip,hold_slack_ns,0.030841
+tia_chip,hold_slack_ns,0.01528
 tia_chip,max_delays_ns,238.898
 tia_chip,period_ns,8.4745
-tia_chip,power_mw,140.53
-tia_chip,setup_slack_ns,-1.25067
-tia_chip,synth_cells,17334
-tia_chip,timed_endpoints,30860
-tia_chip,wire_length_um,2.0367e+06
+tia_chip,power_mw,141.651
+tia_chip,setup_slack_ns,-1.4699
+tia_chip,synth_cells,17594
+tia_chip,timed_endpoints,31952
+tia_chip,wire_length_um,2.1129e+06

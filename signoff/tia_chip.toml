@@ -186,9 +186,3 @@ modes = ["capture"]
 from = ["cap_data", "cap_frame"]
 to = ["u_shared.u_capture_regs.data_q", "u_shared.u_capture_regs.frame_q"]
 reason = "in capture the tester holds the capture inputs still between the launch and capture pulses"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*_relay"]
-to = ["u_ch1.scan_in"]
-reason = "scan path from the relay latch into u_ch1, which moves data only in shift mode, where every register runs on core_clk"
