@@ -75,11 +75,19 @@ module tia_response_queue (
     assign head_data = head_q[31:0];
 
     // Check that the transmitter pops only a response it holds
+    // The pop comes from a register, so a gate-level run that starts from random register values may hold it high
+    // at the first edge, before the reset has reached it (the channel's sign-off saw that from seed3); the check
+    // therefore starts from the third edge and leaves out the reset. The counter exists only in simulation.
+`ifndef SYNTHESIS
+    integer checked_edges = 0;
     always @(posedge hl_gclk) begin
-        if (pop) begin
+        if (checked_edges < 2) begin
+            checked_edges <= checked_edges + 1;
+        end else if (pop && core_reset_n) begin
             assert (head_valid_q)
             else $error("tia_response_queue: pop with no response held");
         end
     end
+`endif
 
 endmodule
