@@ -114,7 +114,7 @@ The view annotation check stopped on a SPEF with one net removed.
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.
-``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's and route 5's in theirs. On route 5, ``make gl-scan`` again passes 58 of 58 checks.
+``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's, route 5's and route 12's in theirs. On routes 5 and 12, ``make gl-scan`` again passes 58 of 58 checks (route 12: chip chains of 2,200 or 2,201 flops), and on route 12 ``make gl-bist-tap`` passes 5 of 5.
 
 Coverage
 --------
@@ -227,5 +227,7 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlist (``make gl-xcheck``) fails on its register probes: in both channels ``u_tdev.scaled_q``, ``difference_q``, ``square_operand`` and ``u_mtie.extreme_min``, ``extreme_max``, ``range_q`` are unknown after reset, because they load every cycle from SRAM read registers, which have no reset, and the kit's model reads an unwritten entry as X. No control output is unknown. The RTL check does not list these registers, and the netlist check keeps them until the specification says whether such data registers may hold unknown values before their first valid record.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.
-* Flat timing (``make flat-timing``, chip route 5) finds misses that the chip's sign-off on the channel's Liberty view cannot see: the reset from the chip's synchronizer into u_ch1's clock-gate enable (-0.456 ns at the slow corner), and hold of -0.011 ns at the fast corner on the channels' own scan inputs. On route 2 the channels' clock came 0.9 ns after the top's register mean; on route 5 it comes 0.05 to 0.06 ns after it.
+* Flat timing (``make flat-timing``, chip route 12) finds misses that the chip's sign-off on the channel's Liberty view cannot see: the reset from the chip's synchronizer into the record banks' clock-gate enables (-0.357 ns in u_ch0 and -0.349 ns in u_ch1 at the slow corner), a calibration path inside each channel with the top's clock (-0.207 ns), and hold misses on paths from the result inputs' head registers into the transmitter (-0.086 ns slow, -0.029 ns fast; sign-off reads -0.020 ns on two scan paths there). Its worst setup paths are the ones sign-off reports too: ``u_event_fifo1``'s read into ``ev_data`` (-1.107 ns) and the shared read into ``shared_data_q`` (-0.834 ns).
+* The shared read mux of the command unit and the read mux of ``u_event_fifo1`` are placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Keeping the command unit's registers in the spine (route 11) left global routing with overflow.
+* The response queue's assertion that no pop comes without a held response skips the first two link edges: gate-level runs of the chip RTL from random register values hold the registered pop high before the reset reaches it.
 * The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4.

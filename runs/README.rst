@@ -168,7 +168,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 antenna nets, LVS clean; deck: 432 TV2.b and 2 TM1.b markers at the pad straps
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route8.rst
+   * - tia_chip
+     - route 12 (route 10's flow with the pad straps repaired; registered response pop)
+     - routed, filled and sealed GDS, full sign-off: SIGNOFF OPEN
+     - -1.044 func, capture and bist (sign-off, extracted, slow)
+     - -10.67 func (33 endpoints)
+     - -0.020 slow (two scan paths), +0.014 fast
+     - 0
+     - 0 router markers, 0 deck markers, LVS clean; 2 antenna nets
+     - core 2358.72 um at 52.1%, die 3144.96 um
+     - tia_chip_route12.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 5).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 12).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
