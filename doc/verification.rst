@@ -107,10 +107,14 @@ The view annotation check stopped on a SPEF with one net removed.
      - the four-state reset check of ``make xcheck-reset`` on the final netlists
    * - shift power and combined IR
      - ``make shift-power``, ``make ir-combined``
-     - scan-shift and BIST power of both levels from gate-level activity, and the IR drop of both levels added at 1.25 times the larger of functional, shift and BIST power
+     - scan-shift and BIST power of both levels from gate-level activity, BIST power below functional power on each supply grid (each channel, and the whole chip on the top's grid), and the IR drop of both levels added at 1.25 times the larger of functional, shift and BIST power: the sum against the 2% rail limit, each level against its share (1.0% top, 0.6% channel) scaled from the functional power to its load
 
 ``gl-scan`` failed on a chain file short of one flop, on two swapped flops, and on a netlist with one scan wire cut; ``gl-bist-tap`` failed on a netlist with one SRAM data bit tied; ``gl-xcheck`` failed on a netlist with an output flop's input left open.
 ``shift-power`` and ``ir-combined`` failed on a limit set too low, on removed supply pins, on disconnected pads, on a missing database, on an unreadable report line, on a solver warning, and on a shift window shorter than the chains.
+Up to route 12, ``ir-combined`` judged each level and the sum at 1.25 times the largest power against the level's share, which the specification sets at the functional workload's power, and the sum against the top's 1.0% instead of the 2% rail limit; and its pad test read only wires on the pad pin's own layer, so that it reported the west and east VSS pads, whose straps join the pads' TopMetal1 rail through TopVia2 arrays, as not reached.
+Both are corrected: the pad test now also takes a via array whose bottom layer is the pin's layer, and on route 12's database it reads all five VSS pads as joined; with the four shapes over ``u_pad_vss_0``'s pins removed, it reads that pad as not joined and the check fails.
+Without the functional power figures, the corrected judgement stops and fails.
+``shift-power`` judged BIST power below functional power at each level alone, where the top's own cells draw 32.48 mW in BIST against 31.56 mW functional on route 12 (the result buffer runs March C- without a break); the specification asks it of the chip, and each grid carries the whole chip's current at the top, so the check now judges each channel and the whole chip (route 12: 129.89 mW in BIST against 139.40 mW functional) and prints the top's own cells as a note. With the top's BIST table doubled, the whole-chip rule fails (162.37 mW against 139.40 mW).
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.

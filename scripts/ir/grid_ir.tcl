@@ -126,15 +126,28 @@ if {$::env(IR_FEED) eq "pins"} {
         }
 
         # Check that the net's own wires reach the pad
+        # A wire reaches a pin when it lies on the pin's layer over the pin, or when it is a via array whose bottom
+        # layer is the pin's layer, over the pin: the straps of the west and east VSS pads end on TopMetal2 and join
+        # the pads' TopMetal1 rail through TopVia2 arrays.
         set reached 0
         foreach wire [$net getSWires] {
             foreach shape [$wire getWires] {
                 if {[$shape isVia]} {
-                    continue
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getBlockVia]
+                    }
+                    if {$via eq "NULL"} {
+                        puts "grid ir: $level $net_name: a via of [$wire getNet] has neither a technology nor a block via"
+                        exit 1
+                    }
+                    set shape_layer [[$via getBottomLayer] getName]
+                } else {
+                    set shape_layer [[$shape getTechLayer] getName]
                 }
                 foreach pin $pins {
                     lassign $pin pin_layer x0 y0 x1 y1
-                    if {[[$shape getTechLayer] getName] eq $pin_layer
+                    if {$shape_layer eq $pin_layer
                         && [$shape xMin] <= $x1 && [$shape xMax] >= $x0
                         && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
                         set reached 1

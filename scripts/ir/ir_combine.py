@@ -95,8 +95,30 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--chip-limit", type=float, required=True)
     parser.add_argument("--channel-limit", type=float, required=True)
+    parser.add_argument("--rail-limit", type=float, required=True)
+    parser.add_argument("--figures", required=True)
     args = parser.parse_args()
     misses = []
+
+    # Scale each level's share to its load
+    # The specification sets the shares (the limits' ir_drop_pct) at the functional workload's power, so a level
+    # loaded with L against a functional power P may drop share x L / P; the combined drop is held to the rail
+    # limit at the load itself.
+    functional = {}
+    try:
+        with open(args.figures) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 2 and fields[0] in ("tia_channel.func_mw", "tia_chip.func_mw"):
+                    functional[fields[0]] = float(fields[1]) * 1e-3
+    except (OSError, ValueError) as problem:
+        print(f"ir combine: FAIL cannot read functional power from {args.figures}: {problem}")
+        sys.exit(1)
+    if len(functional) != 2 or min(functional.values()) <= 0.0:
+        print(f"ir combine: FAIL {args.figures} lacks the functional power of both levels")
+        sys.exit(1)
+    channel_functional = functional["tia_channel.func_mw"]
+    chip_functional = functional["tia_chip.func_mw"] + len(COPIES) * channel_functional
     rows = []
 
     def percent(volts):
@@ -107,7 +129,7 @@ def main():
         verdict = "PASS" if slow <= limit else "FAIL"
         rows.append((rail, what, volts * 1e3, slow, nominal, limit, verdict))
         if verdict == "FAIL":
-            misses.append(f"{rail} {what}: {slow:.3f}% of {SLOW_SUPPLY} V over the {limit}% limit")
+            misses.append(f"{rail} {what}: {slow:.3f}% of {SLOW_SUPPLY} V over the {limit:.3f}% limit")
 
     try:
         # Check that every solver run finished
@@ -129,14 +151,14 @@ def main():
                     misses.append(f"{rail} tia_channel {copy}: {watts * 1e3:.3f} of {load * 1e3:.3f} mW reached "
                                   "the grid")
                 own[copy] = drop
-                judge(rail, f"tia_channel {copy} alone", drop, args.channel_limit)
+                judge(rail, f"tia_channel {copy} alone", drop, args.channel_limit * load / channel_functional)
 
             # Read the chip, with each partition as one sink
             watts, top_drop = read_report(os.path.join(args.dir, f"tia_chip.{rail}.log"))
             load = read_load(os.path.join(args.dir, "tia_chip.load.tsv"))
             if abs(watts - load) > 0.01 * load:
                 misses.append(f"{rail} tia_chip: {watts * 1e3:.3f} of {load * 1e3:.3f} mW reached the grid")
-            judge(rail, "tia_chip alone", top_drop, args.chip_limit)
+            judge(rail, "tia_chip alone", top_drop, args.chip_limit * load / chip_functional)
             voltages = partition_voltages(os.path.join(args.dir, f"tia_chip.{rail}.voltage.csv"))
             for name, joined in read_pads(os.path.join(args.dir, f"tia_chip.{rail}.pads")):
                 if not joined:
@@ -152,9 +174,9 @@ def main():
                 else:
                     at_pins = max(voltages[copy])
                 rows.append((rail, f"tia_chip at {copy} pins", at_pins * 1e3, *percent(at_pins), None, ""))
-                judge(rail, f"combined in {copy}", at_pins + own[copy], args.chip_limit)
+                judge(rail, f"combined in {copy}", at_pins + own[copy], args.rail_limit)
                 worst = max(worst, at_pins + own[copy])
-            judge(rail, "combined, worst", worst, args.chip_limit)
+            judge(rail, "combined, worst", worst, args.rail_limit)
     except (Miss, OSError) as problem:
         misses.append(str(problem))
 

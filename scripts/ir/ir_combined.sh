@@ -15,6 +15,10 @@ vdd_pad=${IR_VDD_PAD:-sg13g2_IOPadVdd}
 vss_pad=${IR_VSS_PAD:-sg13g2_IOPadVss}
 ir=$build/ir
 failures=0
+# The rail limit of the targets: static IR drop at most 2% per rail at 1.25 times the larger of the sustained
+# two-channel power and the scan-shift power. The levels' shares, ir_drop_pct in the limits (1.0% for the top and
+# 0.6% inside tia_channel), hold at the functional workload's power and scale with the load.
+rail_limit=2.0
 
 fail() {
     echo "ir combined: $1"
@@ -67,7 +71,8 @@ done
 
 # Combine the levels and judge
 python3 $here/ir_combine.py --dir "$ir" --supply "$supply" --chip-limit "$chip_limit" \
-    --channel-limit "$channel_limit" || failures=$((failures + 1))
+    --channel-limit "$channel_limit" --rail-limit "$rail_limit" --figures "$build/power.txt" \
+    || failures=$((failures + 1))
 if [ $failures -eq 0 ]; then
     echo "PASS"
 else

@@ -127,10 +127,30 @@ def main():
         scaled = f"{1.25 * max(known):.3f}" if known else "-"
         print(f"power table: {label:22} {text[0]:>10} {text[1]:>8} {text[2]:>8} {scaled:>14}")
 
-        # BIST must stay below the functional power
+        # BIST must stay below the functional power on each supply grid
+        # A channel's grid carries the channel alone; the top's grid carries its own cells and both channels, so
+        # the top is judged on the whole chip below. Its own cells alone may draw more in BIST than on the
+        # functional workload (the result buffer runs March C- without a break); the IR loads take each level's
+        # larger mode anyway.
         func, bist = values[0], values[2]
-        if func is not None and bist is not None and bist >= func:
+        if key == "tia_chip":
+            if func is not None and bist is not None and bist >= func:
+                print(f"power table: note: tia_chip own cells draw {bist:.3f} mW in BIST against {func:.3f} mW "
+                      "functional; judged with the channels below")
+        elif func is not None and bist is not None and bist >= func:
             problems.append(f"{label}: BIST power {bist:.3f} mW is not below the functional {func:.3f} mW")
+    whole = {}
+    for column, mode in enumerate(("func", "shift", "bist")):
+        parts = [figures.get(f"tia_channel.{mode}_mw") if mode == "func" else figures.get(f"tia_channel.{copy}.{mode}_mw")
+                 for copy in ("u_ch0", "u_ch1")] + [figures.get(f"tia_chip.{mode}_mw")]
+        whole[mode] = sum(parts) if all(part is not None for part in parts) else None
+    text = [f"{whole[mode]:.3f}" if whole[mode] is not None else "-" for mode in ("func", "shift", "bist")]
+    print(f"power table: {'whole chip':22} {text[0]:>10} {text[1]:>8} {text[2]:>8}")
+    if whole["func"] is None or whole["bist"] is None:
+        problems.append("whole chip: functional or BIST power unknown")
+    elif whole["bist"] >= whole["func"]:
+        problems.append(f"whole chip: BIST power {whole['bist']:.3f} mW is not below the functional "
+                        f"{whole['func']:.3f} mW")
     for mode in MODES:
         for key in ("tia_channel.u_ch0", "tia_channel.u_ch1", "tia_chip"):
             if f"{key}.{mode}_annotated_pct" in figures:
