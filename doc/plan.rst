@@ -318,6 +318,7 @@ The top segment comes last and ends on a rising-edge ``core_clk`` flop, so ``hl_
 A channel segment ends on a latch that opens on the falling edge, so the next flop has half a period: a top flop within 50 um of ``u_ch0``'s scan output relays the bit through a lockup latch beside ``u_ch1``'s scan input, and the top flop nearest ``u_ch1``'s scan output heads the top segment.
 Each level balances its own eight segments to within two flops (a synchronizer pair stays in one segment), so the chains agree within 2%.
 A lockup latch (``sg13g2_dllrq_1``) ends each partition segment and stands at every change of clock or edge.
+The link clocks ``hl_gclk`` and ``hl_ogclk`` count as clocks of their own, since each comes from its own gate and branch of the tree: route 12 chained ``core_clk`` flops straight into the transmitter's ``hl_gclk`` flops and missed hold on two such hops by 0.020 ns at the slow corner.
 The flow writes the chains of each level to ``scan_chains.txt`` in its build folder, in shift order.
 TAP registers are not on the chains.
 Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
@@ -399,6 +400,13 @@ The partitions take every routing layer of the top, so a net between the spine a
 Placement estimates such a net as a straight line across the partition, and on route 2 the resizer's buffers ended up at both edges with a single hop of about 3 mm (600 to 700 fF on one buffer, 1 to 1.6 ns) between them.
 The flow therefore puts a chain of buffers in the channel for every such net before it repairs the design, at most 450 um apart, from the driver's end of the channel to the loads' end (``flow/tia_chip/detours.tcl``).
 The nets inside a chain are dont_touch, so that timing repair cannot remove the buffers on the strength of the straight-line estimate.
+The buffers are ``sg13g2_buf_8``: on route 12, two ``sg13g2_buf_4`` chain nets that the router ran up a channel on Metal2 alone kept an antenna ratio of 287 against 200, and the larger input gate (0.725 against 0.315 um2) brings such a hop to about 125.
+
+Each crossing costs about 1.1 ns, so a multiplexer tree must not straddle a partition.
+Global placement, which is not timing driven here, spreads the top's cells to one density, and on route 12 whole bit columns of ``u_event_fifo1`` went to the south band while the rest stayed in the spine: the read multiplexer into ``ev_data[40]`` went around ``u_ch1`` four times (-1.044 ns), and the command unit's shared read twice (-0.745 ns).
+After global placement the flow therefore takes each FIFO output register and each shared-read register with the combinational cone that feeds it, finds the side that holds most of the cone's registers (a partition output counts for the side its pin faces), and moves the register and the cone's gates that feed only it to that side (``settle_cones``).
+After the crossing rule and the gate copies it moves the cone's gates alone to the register's side, since the chains are stitched by then.
+Moving the whole event path and command unit into the spine instead overflowed global routing on every trial of route 13, and so did wider uses of the same rule (the core reset synchronizer placed in the spine, the FIFO storage registers' input gates): the strip between the result buffer's pins and ``u_ch1``, onto which the east channel opens, is one track short on a few edges whenever the south band's traffic grows.
 
 Clock trees
 ~~~~~~~~~~~

@@ -43,8 +43,15 @@ set signal_nets [lmap net [$block getNets] {
     expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]
         && ![dict exists $clock_nets [$net getName]] ? $net : [continue]}
 }]
+# The crossing rule and the gate copies above can split a multiplexer tree again, so its cones are settled once
+# more (see settle_cones) before the chains are built.
+settle_cones [mux_registers] 0
 detailed_placement -max_displacement {2000 300}
-place_detours $signal_nets sg13g2_buf_4 detour
+# The chain buffers are sg13g2_buf_8, whose input has 0.725 um2 of gate against 0.315 um2 for sg13g2_buf_4. Route
+# 12 kept two buf_4 chain nets over the antenna limit after five repair rounds, both with a Metal2 ratio of 287
+# against 200 on a 450 um hop that the router ran up the channel on Metal2 alone; the larger gate brings such a hop
+# to about 125.
+place_detours $signal_nets sg13g2_buf_8 detour
 
 # Legalize
 # Buffers on pad nets start at the pad pins, up to 100 rows from the nearest row beside a partition, so they may

@@ -388,3 +388,178 @@ proc place_detours {nets master prefix {keep 1}} {
     puts "detours: $chains chains of $count $master buffers around the partitions"
     return $count
 }
+
+# Registers whose input cones settle_cones keeps on one side of u_ch1
+# Route 12 went around u_ch1 more than once on each of these: the FIFO read multiplexers (-1.044 ns) and the
+# command unit's shared read (-0.745 ns).
+proc mux_registers {} {
+    return {u_shared/u_event_fifo0/ev_data* u_shared/u_event_fifo1/ev_data* u_shared/u_command_unit/shared_data_q*}
+}
+
+# Keep each multiplexer on one side of u_ch1
+# Global placement, which is not timing driven here, spreads wide register files over both sides of u_ch1, and the
+# gates of one multiplexer tree then land on both sides: on route 12 the read multiplexer into u_event_fifo1's
+# ev_data[40] went around the partition four times (-1.044 ns), and the command unit's shared read twice
+# (-0.745 ns). For each register whose name matches one of the patterns, this finds the combinational cone that
+# feeds it (backwards through nets of at most 16 pins, up to the registers), takes the side that holds most of the
+# cone's registers, the endpoint counted with them, and moves the endpoint and every gate of the cone that lies on
+# another side and feeds only the cone there, at the height mirrored about the partition between; a partition's
+# output votes for the side that its pin faces. With move_registers at 0 the endpoint stays and the cone's gates go
+# to the endpoint's side, so that only the cone's inputs cross; this serves after the chains are stitched, so that
+# no scan hop crosses a partition. On route 13's
+# trials, moving whole modules (the event FIFOs, the deserializer, the command unit) into the spine instead left
+# global routing with 103 to 686 overflowing edges.
+proc settle_cones {patterns {move_registers 1}} {
+    set block [ord::get_db_block]
+    set geometry [detour_geometry]
+    set row [ord::microns_to_dbu 3.78]
+    set moved_gates 0
+    set moved_registers 0
+    set cones 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            continue
+        }
+        # Collect the cone and its registers
+        set gates {}
+        set votes [dict create spine 0 south 0 north 0]
+        lassign [$inst getLocation] x y
+        set zone [detour_zone $geometry $x $y]
+        if {[dict exists $votes $zone]} {
+            dict incr votes $zone
+        }
+        set seen [dict create $inst 1]
+        set frontier [list $inst]
+        while {[llength $frontier]} {
+            set next {}
+            foreach cell $frontier {
+                foreach iterm [$cell getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+                        continue
+                    }
+                    foreach other [$net getITerms] {
+                        if {![$other isOutputSignal]} {
+                            continue
+                        }
+                        set driver [$other getInst]
+                        if {[dict exists $seen $driver]} {
+                            continue
+                        }
+                        dict set seen $driver 1
+                        set driver_master [$driver getMaster]
+                        if {[$driver_master isBlock]} {
+                            # A partition output votes for the side that its pin faces
+                            set pin_box [$other getBBox]
+                            set inst_box [$driver getBBox]
+                            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                            set above [expr {$pin_y > ([$inst_box yMin] + [$inst_box yMax]) / 2}]
+                            set pin_zone [detour_zone $geometry [$pin_box xMin] \
+                                [expr {$above ? [$inst_box yMax] + $row : [$inst_box yMin] - $row}]]
+                            if {[dict exists $votes $pin_zone]} {
+                                dict incr votes $pin_zone
+                            }
+                            continue
+                        }
+                        if {[$driver_master getType] ne "CORE" || [$driver getPlacementStatus] ne "PLACED"} {
+                            continue
+                        }
+                        lassign [$driver getLocation] dx dy
+                        set driver_zone [detour_zone $geometry $dx $dy]
+                        if {[$driver_master isSequential]} {
+                            if {[dict exists $votes $driver_zone]} {
+                                dict incr votes $driver_zone
+                            }
+                            continue
+                        }
+                        if {[regexp {^sg13g2_(dl|.*lgcp|sighold|tie)} [$driver_master getName]]} {
+                            continue
+                        }
+                        lappend gates $driver
+                        lappend next $driver
+                    }
+                }
+            }
+            set frontier $next
+        }
+        # Move the endpoint and the cone to the side of most of its registers, or the cone alone to the endpoint
+        set target spine
+        foreach side {south north} {
+            if {[dict get $votes $side] > [dict get $votes $target]} {
+                set target $side
+            }
+        }
+        if {!$move_registers} {
+            if {![dict exists $votes $zone]} {
+                continue
+            }
+            set target $zone
+        }
+        # A gate that also feeds cells outside the cone, such as a select buffer shared by all bits, stays
+        set cone [dict create $inst 1]
+        foreach gate $gates {
+            dict set cone $gate 1
+        }
+        set moved_here 0
+        set cells [expr {$move_registers ? [concat [list $inst] $gates] : $gates}]
+        foreach cell $cells {
+            lassign [$cell getLocation] cx cy
+            set cell_zone [detour_zone $geometry $cx $cy]
+            if {$cell_zone eq $target || ![dict exists $votes $cell_zone]} {
+                continue
+            }
+            if {$cell ne $inst} {
+                set shared 0
+                foreach iterm [$cell getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $cone [$load getInst]]} {
+                            set shared 1
+                        }
+                    }
+                }
+                if {$shared} {
+                    continue
+                }
+            }
+            set height [[$cell getMaster] getHeight]
+            dict with geometry {
+                switch $cell_zone/$target {
+                    spine/south { set new_y [expr {max([[$block getCoreArea] yMin], $lower_bottom - ($cy - $lower_top) - $height)}] }
+                    south/spine { set new_y [expr {min($upper_bottom - $height - $row, $lower_top + ($lower_bottom - $cy - $height))}] }
+                    spine/north { set new_y [expr {min([[$block getCoreArea] yMax] - $height, $upper_top + ($upper_bottom - $cy - $height))}] }
+                    north/spine { set new_y [expr {max($lower_top + $row, $upper_bottom - ($cy - $upper_top) - $height)}] }
+                    default { continue }
+                }
+            }
+            $cell setLocation $cx $new_y
+            if {$cell eq $inst} {
+                incr moved_registers
+            } else {
+                incr moved_gates
+            }
+            incr moved_here
+        }
+        if {$moved_here} {
+            incr cones
+        }
+    }
+    puts "detours: $cones cones settled on one side, $moved_registers registers and $moved_gates gates moved"
+}

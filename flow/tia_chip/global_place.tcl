@@ -134,4 +134,12 @@ puts "link clock gate [$link_gate getName] at [lmap value [$link_gate getLocatio
 # Timing is repaired after detailed placement instead.
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
+# Keep multiplexers on one side of u_ch1
+# The event FIFOs' read multiplexers and the command unit's shared read each stay on one side of u_ch1 (see
+# settle_cones), before the scan chains are stitched by location. They are settled again, gates only, after the
+# crossing rule. Route 13's trials that also placed the core reset synchronizer in the spine, or settled the FIFOs'
+# storage registers' input gates, left global routing 8 and 87 edges over.
+source $::env(CHIP_FLOW)/detours.tcl
+settle_cones [mux_registers]
+
 save_stage global_place

@@ -10,7 +10,11 @@ set tie_master [$db findMaster sg13g2_tiehi]
 
 # Trace a clock pin to its source
 # Buffers, inverters and clock gates are followed; the edge flips at each inverter. The clock mux that puts the
-# cap_clk flops on core_clk in test mode is kept as a source of its own, because its branch has its own skew.
+# cap_clk flops on core_clk in test mode is kept as a source of its own, because its branch has its own skew. So are
+# the two link clock gates, whose outputs carry the clocks hl_gclk and hl_ogclk in the constraints: route 12 chained
+# core_clk flops straight into the transmitter's hl_gclk flops and missed hold on two of those hops by 0.020 ns at
+# the slow corner, behind the gate's own branch of the tree.
+set link_gates {u_shared/u_clock_divider/u_hl_gate/u_cell hl_gclk u_shared/u_clock_divider/u_hl_output_gate/u_cell hl_ogclk}
 proc clock_source {iterm} {
     set inverted 0
     set net [$iterm getNet]
@@ -27,6 +31,9 @@ proc clock_source {iterm} {
         } elseif {[string match sg13g2_buf_* $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_*lgcp_* $master]} {
+            if {[dict exists $::link_gates [string map {\\ ""} [$inst getName]]]} {
+                return [list [$net getName] $inverted]
+            }
             set net [[$inst findITerm CLK] getNet]
         } else {
             return [list [$net getName] $inverted]
@@ -246,6 +253,17 @@ proc reaches {net target depth} {
     return 0
 }
 
+# Name the clock of a link gate's output net, or nothing
+proc link_gate_clock {net_name} {
+    global block
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return ""
+    }
+    set name [string map {\\ ""} [[$driver getInst] getName]]
+    return [expr {[dict exists $::link_gates $name] ? [dict get $::link_gates $name] : ""}]
+}
+
 # Name a flop's clock and edge
 # The clock is the one that the source carries in the mission modes, so that each lockup latch shows where it stands.
 set core_source [[[find_inst u_pad_core_clk] findITerm p2c] getNet]
@@ -256,6 +274,8 @@ proc clock_label {flop} {
         set clock core_clk
     } elseif {[string match *cap_clock $source]} {
         set clock cap_clk
+    } elseif {[set gate [link_gate_clock $source]] ne ""} {
+        set clock $gate
     } else {
         set clock $source
     }
