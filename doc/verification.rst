@@ -231,7 +231,8 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlist (``make gl-xcheck``) fails on its register probes: in both channels ``u_tdev.scaled_q``, ``difference_q``, ``square_operand`` and ``u_mtie.extreme_min``, ``extreme_max``, ``range_q`` are unknown after reset, because they load every cycle from SRAM read registers, which have no reset, and the kit's model reads an unwritten entry as X. No control output is unknown. The RTL check does not list these registers, and the netlist check keeps them until the specification says whether such data registers may hold unknown values before their first valid record.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.
-* Flat timing (``make flat-timing``, chip route 12) finds misses that the chip's sign-off on the channel's Liberty view cannot see: the reset from the chip's synchronizer into the record banks' clock-gate enables (-0.357 ns in u_ch0 and -0.349 ns in u_ch1 at the slow corner), a calibration path inside each channel with the top's clock (-0.207 ns), and hold misses on paths from the result inputs' head registers into the transmitter (-0.086 ns slow, -0.029 ns fast; sign-off reads -0.020 ns on two scan paths there). Its worst setup paths are the ones sign-off reports too: ``u_event_fifo1``'s read into ``ev_data`` (-1.107 ns) and the shared read into ``shared_data_q`` (-0.834 ns).
-* The shared read mux of the command unit and the read mux of ``u_event_fifo1`` are placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Keeping the command unit's registers in the spine (route 11) left global routing with overflow.
+* Flat timing (``make flat-timing``, chip route 13) finds misses that the chip's sign-off on the channel's Liberty view cannot see: the reset from the chip's synchronizer into the record banks' clock-gate enables (-0.611 ns in u_ch0 and -0.439 ns in u_ch1 at the slow corner; route 12: -0.357 and -0.349 ns), and a calibration path inside each channel with the top's clock (-0.207 ns). On that calibration path the flat run reads the same cells and parasitics 0.33 ns slower than the channel's own sign-off (data path 7.98 ns against 7.65 ns, +0.143 ns there); the cause is not found. Its top-level setup paths are the ones sign-off reports too (-0.500 ns from the packer's channel choice into ``u_result_input0``'s head register, and -0.757 ns in capture from the deserializer into ``u_event_fifo1``'s storage), and its hold misses in shift and capture (-0.174 ns fast) lie on ``u_event_fifo1``'s storage into ``ev_data``, which sign-off reads at -0.125 ns; in func mode it misses hold by 0.007 ns at the fast corner inside both channels, on a scan hop (``u_bank.bank[1288]`` into ``u_control.lengths[19]``) where the channel's own sign-off finds no hold slack below +0.021 ns.
+* The shared read mux of the command unit and the read mux of ``u_event_fifo1`` were placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Route 13 keeps each such cone on one side (``settle_cones``), and both read paths meet; wider uses of the rule, and moving whole modules into the spine, left global routing with overflow in the strip above the result buffer (route 13 record).
+* Placing the core reset synchronizer between the two channels' reset pins, which the flat reset misses call for, overflowed global routing by 8 edges on route 13's trial; the synchronizer stays where placement puts it.
 * The response queue's assertion that no pop comes without a held response skips the first two link edges: gate-level runs of the chip RTL from random register values hold the registered pop high before the reset reaches it.
 * The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4.

@@ -178,7 +178,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, LVS clean; 2 antenna nets
      - core 2358.72 um at 52.1%, die 3144.96 um
      - tia_chip_route12.rst
+   * - tia_chip
+     - route 13 (multiplexer cones kept on one side of u_ch1, lockups at the link clocks, buf_8 repeaters)
+     - routed, filled and sealed GDS, full sign-off: SIGNOFF OPEN
+     - -0.352 func and bist, -0.625 capture (sign-off, extracted, slow)
+     - -0.77 func (6 endpoints), -2.18 capture (10)
+     - -0.125 fast in shift and capture (6 endpoints), func met at every corner
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - core 2358.72 um at 52.1%, die 3144.96 um
+     - tia_chip_route13.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 12).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 13).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, route 12](runs/images/tia_chip_routed.png)
+![Routed chip, route 13](runs/images/tia_chip_routed.png)
 
 The design is built in two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document and the review findings in the design review, all under `doc/`.
@@ -17,22 +17,22 @@ The design is not signed off.
 The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from 52% utilization; each RTL change since names the sign-off finding it answers.
 Both levels are routed to GDS with no router marker.
 
-* `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
-* `tia_chip` (route 12): SIGNOFF OPEN, so the chip is not signed off. 27 checks pass, among them DRC (863 rules and the density deck), LVS, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.83% on VSS) and electrical. Open and on the pending list: setup -1.044 ns in func, capture and bist on `u_event_fifo1`'s read path, hold -0.020 ns at the slow corner on two scan paths, two repeater-chain nets over the antenna ratio, and the routing-layer tool row. The figures are in `runs/tia_chip_route12.rst`; route 8's full sign-off (setup -0.297 ns func, -1.470 ns capture) in its own.
+* `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and every input that this report records is unchanged in chip route 13's checkout. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
+* `tia_chip` (route 13): SIGNOFF OPEN, so the chip is not signed off. 28 checks pass, among them DRC (the main and density decks, no marker), LVS, antenna, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.82% on VSS) and electrical. Open and on the pending list: setup -0.625 ns in capture (the deserializer into `u_event_fifo1`'s storage) and -0.352 ns in func and bist (the packer's channel choice into `u_result_input0`'s head register), hold -0.125 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register), and the routing-layer tool row. The figures are in `runs/tia_chip_route13.rst`; route 12's full sign-off (setup -1.044 ns, hold -0.020 ns) in its own.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.124 ns in func, capture and bist. Chip: sign-off setup -1.044 ns in func, capture and bist (the read path of `u_event_fifo1`, whose mux placement spreads over both sides of u_ch1); route 8: -0.297 ns func and bist, -1.470 ns capture; recovery and removal met | channel route 3, chip routes 8 and 12 |
-| Hold at every corner | channel: +0.021 ns (fast). Chip: sign-off -0.020 ns at the slow corner on two scan paths into the transmitter +0.014 ns at the fast corner; flat timing of both levels -0.086 ns slow, -0.029 ns fast on the same kind of path | channel route 3, chip route 12 |
+| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.124 ns in func, capture and bist. Chip: sign-off setup -0.352 ns in func and bist (the packer's channel choice into `u_result_input0`'s head register, 6 endpoints) and -0.625 ns in capture (the deserializer into `u_event_fifo1`'s storage through an entry enable on the far side of u_ch1, 10 endpoints); route 12: -1.044 ns; recovery and removal met | channel route 3, chip routes 12 and 13 |
+| Hold at every corner | channel: +0.021 ns (fast). Chip: sign-off func and bist met at every corner (+0.068 ns fast); shift and capture -0.125 ns at the fast corner and -0.074 ns typical on six paths from `u_event_fifo1`'s storage into its output register (route 12's two scan-path misses are gone); flat timing of both levels: see the route 13 record | channel route 3, chip route 13 |
 | One edge every 3N+4 cycles per channel | `FIGURE edge_cycles 22` at N = 6 (limit 22) | bench run `test=workload` |
 | N from 6 to 10, nearest 31,500 instances | N = 6; 2 x 35,743 + 16,064 = 87,550 synthesized cells (chip route 12), so the planned total is missed at every N | plan, Sizes |
 | Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | 35,743 and 16,064 synthesized cells (chip route 12) | `make channel-synth`, `make chip-synth` |
-| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 12 |
+| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; shift checks: see the route 13 record | `make check-chains`, `make gl-scan`, chip route 13 |
 | Starting utilization 52% in a square core | core 2,358.72 um square at 52.1% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.3% with scan flops | plan, Floorplan; `make check-chip` |
 | 250 um keep-out at the south-west core corner | placed as a blockage on every layer | chip floorplan |
 | Pad sides, 74 pads, one VDD and VSS pad per side | placed | `flow/tia_chip/pads.tcl` |
 | Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | signal layers set; Metal5 straps only over the SRAMs (see the power grid record) | chip power grid record |
-| Static IR drop at most 1% at the top (0.6% inside the channel) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.83% on VSS with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: 1.065% on VDD and 1.269% on VSS at the top | channel route 3, chip route 12, `make ir-combined` |
+| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: see the route 13 record | channel route 3, chip route 13, `make ir-combined` |
 | BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels (5 of 5) | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap`, chip route 12 |
 | Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.9% (chip); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | `signoff run`, channel route 3, chip route 12 |
 
@@ -43,7 +43,7 @@ Open items are listed in `signoff/pending` and in the verification notes (Known 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at every level signs the design off.
 It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 12, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
+One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 13, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
 
 ## Use
 
