@@ -74,7 +74,7 @@ The last column names the covering test and says what it showed on the design, o
      - March C- on all nine SRAMs at once draws about twice the functional SRAM power.
      - medium
      - Each channel tests its SRAMs one at a time while the top tests the result buffer.
-     - Bench run ``bist`` prints 20,757 cycles for the run. ``make shift-power`` measures the BIST power of each level on the final netlists, and ``make ir-combined`` takes the larger of functional, shift and BIST power into the combined IR drop; see the verification notes for the figures of route 2 and the chip route 12 record for route 12's.
+     - Bench run ``bist`` prints 20,757 cycles for the run. ``make shift-power`` measures the BIST power of each level on the final netlists, and ``make ir-combined`` takes the larger of functional, shift and BIST power into the combined IR drop; see the verification notes for the figures of route 2 and the chip route 12 and 13 records for theirs. On route 13 the whole chip draws 130.07 mW in BIST against 139.72 mW on the functional workload, each channel 48.70 against 53.92 mW; the top's own cells draw 32.66 against 31.89 mW, since the result buffer runs March C- without a break, and the IR loads take that larger figure.
    * - R13
      - Capture-port hold at the slow corner fails when the capture registers sit on a deep cap_clk tree.
      - medium

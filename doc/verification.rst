@@ -118,7 +118,7 @@ Without the functional power figures, the corrected judgement stops and fails.
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.
-``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's, route 5's and route 12's in theirs. On routes 5 and 12, ``make gl-scan`` again passes 58 of 58 checks (route 12: chip chains of 2,200 or 2,201 flops), and on route 12 ``make gl-bist-tap`` passes 5 of 5.
+``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's, route 5's, route 12's and route 13's in theirs. On routes 5, 12 and 13, ``make gl-scan`` again passes 58 of 58 checks (routes 12 and 13: chip chains of 2,200 or 2,201 flops; route 13 with lockup latches at the link clocks), and on routes 12 and 13 ``make gl-bist-tap`` passes 5 of 5.
 
 Coverage
 --------

@@ -27,12 +27,12 @@ Both levels are routed to GDS with no router marker.
 | One edge every 3N+4 cycles per channel | `FIGURE edge_cycles 22` at N = 6 (limit 22) | bench run `test=workload` |
 | N from 6 to 10, nearest 31,500 instances | N = 6; 2 x 35,743 + 16,064 = 87,550 synthesized cells (chip route 12), so the planned total is missed at every N | plan, Sizes |
 | Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | 35,743 and 16,064 synthesized cells (chip route 12) | `make channel-synth`, `make chip-synth` |
-| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; shift checks: see the route 13 record | `make check-chains`, `make gl-scan`, chip route 13 |
+| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 13 |
 | Starting utilization 52% in a square core | core 2,358.72 um square at 52.1% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.3% with scan flops | plan, Floorplan; `make check-chip` |
 | 250 um keep-out at the south-west core corner | placed as a blockage on every layer | chip floorplan |
 | Pad sides, 74 pads, one VDD and VSS pad per side | placed | `flow/tia_chip/pads.tcl` |
 | Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | signal layers set; Metal5 straps only over the SRAMs (see the power grid record) | chip power grid record |
-| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: see the route 13 record | channel route 3, chip route 13, `make ir-combined` |
+| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: at most 1.065% on VDD and 1.250% on VSS against 2%, the top alone 1.250% on VSS against its share of 1.26% | channel route 3, chip route 13, `make ir-combined` |
 | BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels (5 of 5) | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap`, chip route 12 |
 | Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.9% (chip); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | `signoff run`, channel route 3, chip route 12 |
 
