@@ -156,3 +156,22 @@ fail as listed in the verification notes):
   shift and BIST power (175.6 mW on the top's grid), the top alone drops 1.065% on VDD and 1.250% on VSS against its
   share of 1.26% (1.0% at functional power), each channel 0.125% and 0.116% against 0.75%, and the two levels added
   at most 1.065% on VDD and 1.250% on VSS against the 2% rail limit.
+
+Hold ECO trial
+--------------
+
+After the sign-off, ``flow/tia_chip/eco_hold.tcl`` ran on this build's routed database with the sign-off
+parasitics of the fast corner, and ``make chip-finish CHIP_FINISH_FROM=route_eco`` wrote a final database and GDS
+from it, in a checkout of its own; the sign-off then ran ``--only slack,antenna,electrical,clocks`` on that layout.
+A few clock nets of the routed database carry other names than in the sign-off netlist and parasitics, so the
+ECO's own timing leaves them unannotated.
+
+* First round, the worst path of each endpoint only: six delay cells; the same six ``ev_data`` registers then
+  missed hold from other storage entries (-0.118 ns fast).
+* Second round, every failing path: 57 paths below 0 ns through 38 first loads, 38 ``sg13g2_dlygate4sd3_1``;
+  detailed routing left no marker and no antenna violation. Slack-only sign-off: hold -0.004 ns at the fast corner
+  in shift and capture on one path (``storage_q[13][3]`` into ``ev_data[3]``), typical met; setup unchanged
+  (-0.352 ns func and bist, -0.627 ns capture); antenna, electrical and clocks pass.
+
+The ECO's layout has not had the full sign-off (DRC, LVS and the rest), so route 13's layout above stays the signed
+one; the stage is in the flow for the next round, which reads the parasitics of a sign-off of its own result.

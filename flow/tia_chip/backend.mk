@@ -3,7 +3,7 @@
 CHIP_SCRATCH ?= build/backend_chip
 CHIP_RUN = $(CHIP_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: chip-cts chip-cts-repair chip-route-global chip-route chip-finish chip-final-image chip-tree-timing signoff-chip
+.PHONY: chip-cts chip-cts-repair chip-route-global chip-route chip-eco-hold chip-finish chip-final-image chip-tree-timing signoff-chip
 
 # Build the clock trees
 chip-cts: chip-place
@@ -44,11 +44,23 @@ chip-route: chip-route-global
 	  $(CHIP_RUN) flow/tia_chip/route.tcl
 	@grep -h "^route:\|ANT-" $(CHIP_BUILD)/logs/route.log
 
+# Repair hold in the test modes on the routed database
+# An ECO after a sign-off: it reads that sign-off's parasitics of the fast corner (CHIP_ECO_SPEF) and puts a delay
+# cell on each capture-mode hold path below 0 ns (flow/tia_chip/eco_hold.tcl). make chip-finish
+# CHIP_FINISH_FROM=route_eco then builds the final database from it; the default builds from route.odb.
+CHIP_ECO_SPEF ?= $(SIGNOFF_OUT)/tia_chip/parasitics/fast_1p32V_m40C.spef
+chip-eco-hold: chip-route
+	@$(STAGE) chip-eco-hold $(CHIP_BUILD)/stamps/route_eco $(CHIP_BUILD)/logs/route_eco.log \
+	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SPEF) $(CHIP_TIMED) flow/tia_chip/eco_hold.tcl -- \
+	  env CHIP_ECO_SPEF=$(abspath $(CHIP_ECO_SPEF)) $(CHIP_RUN) flow/tia_chip/eco_hold.tcl
+	@grep -h "^eco:" $(CHIP_BUILD)/logs/route_eco.log
+
 # Write the final database and the GDS with seal ring and fill
-chip-finish: chip-route
+CHIP_FINISH_FROM ?= route
+chip-finish: $(if $(filter route_eco,$(CHIP_FINISH_FROM)),chip-eco-hold,chip-route)
 	@$(STAGE) chip-finish $(CHIP_BUILD)/stamps/finish $(CHIP_BUILD)/logs/finish.log \
-	  $(CHIP_BUILD)/route.odb $(CHIP_COMMON) flow/tia_chip/finish.tcl flow/tia_chip/fill.py -- \
-	  $(CHIP_RUN) flow/tia_chip/finish.tcl
+	  $(CHIP_BUILD)/$(CHIP_FINISH_FROM).odb $(CHIP_COMMON) flow/tia_chip/finish.tcl flow/tia_chip/fill.py -- \
+	  env CHIP_FINISH_FROM=$(CHIP_FINISH_FROM) $(CHIP_RUN) flow/tia_chip/finish.tcl
 	@grep -h "^finish:\|^fill:" $(CHIP_BUILD)/logs/finish.log
 
 # Draw the routed chip, off screen

@@ -1,7 +1,9 @@
 # Chip final database and layout
 
 source $::env(CHIP_FLOW)/setup.tcl
-read_db $build/route.odb
+# The routed database, or the hold ECO's when CHIP_FINISH_FROM names it
+set from [expr {[info exists ::env(CHIP_FINISH_FROM)] ? $::env(CHIP_FINISH_FROM) : "route"}]
+read_db $build/$from.odb
 set block [ord::get_db_block]
 set scratch [file dirname $build]/backend_chip
 file mkdir $scratch

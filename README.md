@@ -18,7 +18,7 @@ The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from
 Both levels are routed to GDS with no router marker.
 
 * `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and every input that this report records is unchanged in chip route 13's checkout. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
-* `tia_chip` (route 13): SIGNOFF OPEN, so the chip is not signed off. 28 checks pass, among them DRC (the main and density decks, no marker), LVS, antenna, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.82% on VSS) and electrical. Open and on the pending list: setup -0.625 ns in capture (the deserializer into `u_event_fifo1`'s storage) and -0.352 ns in func and bist (the packer's channel choice into `u_result_input0`'s head register), hold -0.125 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register), and the routing-layer tool row. The figures are in `runs/tia_chip_route13.rst`; route 12's full sign-off (setup -1.044 ns, hold -0.020 ns) in its own.
+* `tia_chip` (route 13): SIGNOFF OPEN, so the chip is not signed off. 28 checks pass, among them DRC (the main and density decks, no marker), LVS, antenna, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.82% on VSS) and electrical. Open and on the pending list: setup -0.625 ns in capture (the deserializer into `u_event_fifo1`'s storage) and -0.352 ns in func and bist (the packer's channel choice into `u_result_input0`'s head register), hold -0.125 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register; the hold ECO stage `make chip-eco-hold` brought it to -0.004 ns on one path in a slack-only run of its layout, which is not yet signed), and the routing-layer tool row. The figures are in `runs/tia_chip_route13.rst`; route 12's full sign-off (setup -1.044 ns, hold -0.020 ns) in its own.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -67,6 +67,7 @@ Other targets:
 |---|---|
 | `make channel-finish`, `make channel-abstract` | channel flow to GDS; extraction and the timing and physical views, one corner per session |
 | `make chip-finish`, `make chip-final-image` | chip flow to the filled and sealed GDS; picture |
+| `make chip-eco-hold`, `make chip-finish CHIP_FINISH_FROM=route_eco` | hold ECO on the routed database from a sign-off's fast parasitics (`CHIP_ECO_SPEF`), and the final database from it |
 | `make channel-place`, `make chip-place`, `make channel-timing`, `make chip-timing` | flows through detailed placement, timing in every mode |
 | `make check-channel`, `make check-chip` | placed design against the floorplan and scan targets |
 | `make flat-timing` | the chip timed flat, both final netlists and SPEFs, every mode and corner |
