@@ -154,7 +154,8 @@ signoff-levels:
 	$(MAKE) --no-print-directory channel-abstract THREADS=8
 	signoff run signoff/tia_channel.toml --out $(SIGNOFF_OUT)/tia_channel -j $(SIGNOFF_JOBS) \
 	  | tee $(SIGNOFF_OUT)/tia_channel.txt; test "$${PIPESTATUS[0]}" -eq 0
-	$(MAKE) --no-print-directory chip-finish THREADS=8
+	$(MAKE) --no-print-directory chip-eco-parasitics THREADS=8
+	$(MAKE) --no-print-directory chip-finish THREADS=8 CHIP_FINISH_FROM=route_eco
 	signoff run signoff/tia_chip.toml --out $(SIGNOFF_OUT)/tia_chip -j $(SIGNOFF_JOBS) \
 	  | tee $(SIGNOFF_OUT)/tia_chip.txt; test "$${PIPESTATUS[0]}" -eq 0
 

@@ -3,7 +3,7 @@
 CHIP_SCRATCH ?= build/backend_chip
 CHIP_RUN = $(CHIP_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: chip-cts chip-cts-repair chip-route-global chip-route chip-eco-hold chip-finish chip-final-image chip-tree-timing signoff-chip
+.PHONY: chip-cts chip-cts-repair chip-route-global chip-route chip-finish chip-final-image chip-tree-timing signoff-chip
 
 # Build the clock trees
 chip-cts: chip-place
@@ -44,20 +44,47 @@ chip-route: chip-route-global
 	  $(CHIP_RUN) flow/tia_chip/route.tcl
 	@grep -h "^route:\|ANT-" $(CHIP_BUILD)/logs/route.log
 
-# Repair hold in the test modes on the routed database
-# An ECO after a sign-off: it reads that sign-off's parasitics of the fast corner (CHIP_ECO_SPEF) and puts a delay
-# cell on each capture-mode hold path below 0 ns (flow/tia_chip/eco_hold.tcl). make chip-finish
-# CHIP_FINISH_FROM=route_eco then builds the final database from it; the default builds from route.odb.
-CHIP_ECO_SPEF ?= $(SIGNOFF_OUT)/tia_chip/parasitics/fast_1p32V_m40C.spef
-chip-eco-hold: chip-route
-	@$(STAGE) chip-eco-hold $(CHIP_BUILD)/stamps/route_eco $(CHIP_BUILD)/logs/route_eco.log \
-	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SPEF) $(CHIP_TIMED) flow/tia_chip/eco_hold.tcl -- \
-	  env CHIP_ECO_SPEF=$(abspath $(CHIP_ECO_SPEF)) $(CHIP_RUN) flow/tia_chip/eco_hold.tcl
-	@grep -h "^eco:" $(CHIP_BUILD)/logs/route_eco.log
+# ECO on the routed database
+# It reads the parasitics of a sign-off of the routed database as it stands (make chip-eco-parasitics runs the slack
+# check on it into $(SIGNOFF_OUT)/tia_chip_route). Two sessions choose larger gates on the paths that miss setup at
+# the slow corner, in func and then in capture mode (flow/tia_chip/eco_setup.tcl); the third applies them, puts a
+# delay cell on each capture-mode hold path below the margin at the fast corner and routes every touched net
+# (flow/tia_chip/eco_route.tcl). make chip-finish CHIP_FINISH_FROM=route_eco then builds the final database from
+# it; the default builds from route.odb.
+CHIP_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/tia_chip_route
+CHIP_ECO_SLOW_SPEF ?= $(CHIP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHIP_ECO_SPEF ?= $(CHIP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CHIP_ECO_ENV = env CHIP_ECO_SLOW_SPEF=$(abspath $(CHIP_ECO_SLOW_SPEF)) CHIP_ECO_SPEF=$(abspath $(CHIP_ECO_SPEF))
+.PHONY: chip-eco-parasitics chip-eco
+chip-eco-parasitics:
+	$(MAKE) --no-print-directory chip-finish CHIP_FINISH_FROM=route
+	-signoff run signoff/tia_chip.toml --only slack --out $(CHIP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) \
+	  | tee $(CHIP_ECO_SIGNOFF).txt
+	@test -s $(CHIP_ECO_SLOW_SPEF) && test -s $(CHIP_ECO_SPEF) || \
+	  { echo "chip-eco-parasitics: the sign-off wrote no parasitics" >&2; exit 1; }
+
+chip-eco: chip-route
+	@$(STAGE) chip-eco-setup-func $(CHIP_BUILD)/stamps/eco_setup_func $(CHIP_BUILD)/logs/eco_setup_func.log \
+	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SLOW_SPEF) $(CHIP_TIMED) flow/tia_chip/eco_common.tcl \
+	  flow/tia_chip/eco_setup.tcl -- \
+	  $(CHIP_ECO_ENV) CHIP_MODE=func CHIP_ECO_SIZES= $(CHIP_RUN) flow/tia_chip/eco_setup.tcl
+	@$(STAGE) chip-eco-setup-capture $(CHIP_BUILD)/stamps/eco_setup_capture \
+	  $(CHIP_BUILD)/logs/eco_setup_capture.log \
+	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SLOW_SPEF) $(CHIP_BUILD)/eco_sizes_func.txt $(CHIP_TIMED) \
+	  flow/tia_chip/eco_common.tcl flow/tia_chip/eco_setup.tcl -- \
+	  $(CHIP_ECO_ENV) CHIP_MODE=capture CHIP_ECO_SIZES=$(abspath $(CHIP_BUILD))/eco_sizes_func.txt \
+	  $(CHIP_RUN) flow/tia_chip/eco_setup.tcl
+	@$(STAGE) chip-eco-route $(CHIP_BUILD)/stamps/route_eco $(CHIP_BUILD)/logs/route_eco.log \
+	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SPEF) $(CHIP_BUILD)/eco_sizes_func.txt $(CHIP_BUILD)/eco_sizes_capture.txt \
+	  $(CHIP_TIMED) flow/tia_chip/eco_common.tcl flow/tia_chip/eco_route.tcl -- \
+	  $(CHIP_ECO_ENV) "CHIP_ECO_SIZES=$(abspath $(CHIP_BUILD))/eco_sizes_func.txt $(abspath $(CHIP_BUILD))/eco_sizes_capture.txt" \
+	  $(CHIP_RUN) flow/tia_chip/eco_route.tcl
+	@grep -h "^eco: .*setup at\|^eco: round\|^eco: [0-9]\|^eco: capture-mode\|^eco: [0-9]* router" \
+	  $(CHIP_BUILD)/logs/eco_setup_func.log $(CHIP_BUILD)/logs/eco_setup_capture.log $(CHIP_BUILD)/logs/route_eco.log
 
 # Write the final database and the GDS with seal ring and fill
 CHIP_FINISH_FROM ?= route
-chip-finish: $(if $(filter route_eco,$(CHIP_FINISH_FROM)),chip-eco-hold,chip-route)
+chip-finish: $(if $(filter route_eco,$(CHIP_FINISH_FROM)),chip-eco,chip-route)
 	@$(STAGE) chip-finish $(CHIP_BUILD)/stamps/finish $(CHIP_BUILD)/logs/finish.log \
 	  $(CHIP_BUILD)/$(CHIP_FINISH_FROM).odb $(CHIP_COMMON) flow/tia_chip/finish.tcl flow/tia_chip/fill.py -- \
 	  env CHIP_FINISH_FROM=$(CHIP_FINISH_FROM) $(CHIP_RUN) flow/tia_chip/finish.tcl

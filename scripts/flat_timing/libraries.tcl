@@ -44,7 +44,13 @@ proc corner_libraries {corner config netlists} {
     close $handle
   }
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set libs [list [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]]
+  # The standard cells are timed with the views that the flow and the sign-off read (FLAT_STDCELL_LIB_DIR, the flow's
+  # platform folder), so that flat timing differs from the sign-off of each level only by the hierarchy. The kit's
+  # own copy under libs.ref is a later revision with larger pin capacitances and delays.
+  if {![info exists ::env(FLAT_STDCELL_LIB_DIR)] || $::env(FLAT_STDCELL_LIB_DIR) eq ""} {
+    error "FLAT_STDCELL_LIB_DIR is not set"
+  }
+  set libs [list [need $::env(FLAT_STDCELL_LIB_DIR)/sg13g2_stdcell_$corner.lib]]
   foreach name [dict keys $macros] {
     set views [glob -nocomplain $kit/sg13g2_sram/lib/${name}_${role}_*.lib]
     if {[llength $views] != 1} {

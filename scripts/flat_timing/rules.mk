@@ -14,6 +14,7 @@ FLAT_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_JOBS ?= 2
 FLAT_SDC ?= constraints/tia_chip.sdc
 FLAT_CONFIG ?= signoff/tia_chip.toml
+FLAT_STDCELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-session/$(mode)/$(corner)))
 
 .PHONY: flat-timing flat-timing-sessions check-bist-clock check-chains
@@ -37,7 +38,7 @@ $(FLAT_SESSIONS): flat-session/%:
 	@echo "flat: $(subst /, ,$*) started"
 	@set -o pipefail; env FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
 	  FLAT_OUT=$(abspath $(FLAT_BUILD)/timing/$*) FLAT_SDC=$(abspath $(FLAT_SDC)) FLAT_CONFIG=$(abspath $(FLAT_CONFIG)) \
-	  CHANNEL_SIGNOFF=$(abspath $(CHANNEL_SIGNOFF)) CHIP_SIGNOFF=$(abspath $(CHIP_SIGNOFF)) \
+	  FLAT_STDCELL_LIB_DIR=$(FLAT_STDCELL_LIB_DIR) CHANNEL_SIGNOFF=$(abspath $(CHANNEL_SIGNOFF)) CHIP_SIGNOFF=$(abspath $(CHIP_SIGNOFF)) \
 	  $(STA) -no_init -no_splash -exit -threads $(THREADS) $(FLAT_SCRIPTS)/flat_timing.tcl 2>&1 | \
 	  tee $(FLAT_BUILD)/timing/$*/session.log | grep --line-buffered '^flat:' | sed -u 's|^flat:|flat: $(subst /, ,$*)|'
 
@@ -58,6 +59,6 @@ check-chains:
 	@set -o pipefail; env FLAT_CHIP_NETLIST=$(abspath $(CHIP_SIGNOFF))/layout/final.v \
 	  FLAT_CHANNEL_NETLIST=$(abspath $(CHANNEL_SIGNOFF))/layout/final.v \
 	  FLAT_CHIP_CHAINS=$(abspath $(FLAT_CHIP_CHAINS)) FLAT_CHANNEL_CHAINS=$(abspath $(FLAT_CHANNEL_CHAINS)) \
-	  FLAT_CONFIG=$(abspath $(FLAT_CONFIG)) FLAT_SETTINGS=$(CURDIR)/flow/tia_chip/settings.tcl \
+	  FLAT_CONFIG=$(abspath $(FLAT_CONFIG)) FLAT_STDCELL_LIB_DIR=$(FLAT_STDCELL_LIB_DIR) FLAT_SETTINGS=$(CURDIR)/flow/tia_chip/settings.tcl \
 	  $(STA) -no_init -no_splash -exit -threads $(THREADS) $(FLAT_SCRIPTS)/chains.tcl 2>&1 | \
 	  tee $(FLAT_BUILD)/chains.log || { tail -n 1 $(FLAT_BUILD)/chains.log | grep -qx FAIL || echo FAIL; exit 1; }

@@ -1,0 +1,174 @@
+# Shared steps of the chip ECO on the routed database
+
+# Open the routed database in one mode at one corner, with a sign-off's parasitics
+# The final database renames the nets that share an instance's name (flow/tia_chip/finish.tcl), and the sign-off's
+# parasitics carry the new names, so the same renaming comes first here. The stage stops on any net that the
+# parasitics miss, apart from the tree builder's dummy loads, whose outputs drive nothing.
+proc eco_open {corner mode spef} {
+    global build chip_sdc platform
+    if {![file readable $spef]} {
+        error "eco: no parasitics at $spef"
+    }
+    read_db $build/route.odb
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+        }
+    }
+    read_corner $corner
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $chip_sdc
+    source $platform/setRC.tcl
+    set_repair_cells
+    set_signal_layers
+    read_spef $spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "eco: unread annotation report"
+    }
+    set missing {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+        set line [string trim $line]
+        if {$line eq "" || [string match Found* $line]} {
+            continue
+        }
+        set pin [lindex $line 0]
+        # A chip port joins its pad by abutment, without a wire
+        if {[llength [get_ports -quiet $pin]] == 1
+            || [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]]]] > 0} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+        # Dummy loads, tie cells and unused outputs drive no wire
+        if {[llength $cell] == 1} {
+            set net [get_nets -quiet -of_objects [get_pins $pin]]
+            if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+                continue
+            }
+            if {[regexp {^clkload\d+$} [get_full_name $cell]]} {
+                continue
+            }
+        }
+        lappend missing $pin
+    }
+    puts "eco: $mode mode, $corner corner, parasitics from $spef: $unannotated unannotated drivers,\
+        $partial partly annotated, [llength $missing] with loads"
+    if {$partial > 0 || [llength $missing] > 0} {
+        error "eco: nets without parasitics: [lrange $missing 0 9]"
+    }
+}
+
+# Record the master of every instance
+proc eco_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Apply the sizes that earlier sessions chose
+# Each line of a size file names an instance and its new master. The router loaded by global_route
+# -start_incremental marks the instance's nets for rerouting. Returns the resized instances.
+proc eco_apply_sizes {files} {
+    set block [ord::get_db_block]
+    set resized {}
+    foreach path $files {
+        set file [open $path]
+        set lines [split [string trim [read $file]] "\n"]
+        close $file
+        foreach line $lines {
+            if {[string trim $line] eq ""} {
+                continue
+            }
+            # Names carry backslashes, so the line is split on spaces rather than read as a list
+            set fields [split [string trim $line] " "]
+            if {[llength $fields] != 2} {
+                error "eco: unread line in $path: $line"
+            }
+            lassign $fields name master
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: no instance $name from $path"
+            }
+            replace_cell $name $master
+            if {[[$inst getMaster] getName] ne $master} {
+                error "eco: $name did not become $master"
+            }
+            lappend resized $inst
+        }
+        puts "eco: [llength $lines] sizes from $path"
+    }
+    return $resized
+}
+
+# Size up the gates of the worst path, one gate a step
+# The resizer stops where a gate's next size helps less than its own measure asks, and leaves buf_1 fanout trees with
+# 0.35 ns slews on the worst paths. Each step here tries the next size of every gate on the worst path between the
+# startpoint register and the endpoint, and keeps the one that raises that endpoint's slack most, if the worst slack
+# of the mode does not fall. It ends at the margin, or when no gate helps by a picosecond.
+proc eco_size_worst_paths {margin max_steps} {
+    set steps 0
+    while {$steps < $max_steps} {
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$wns >= $margin} {
+            break
+        }
+        set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        set pins [[$path_end path] pins]
+        set endpoint [lindex $pins 0]
+        set endpoint_slack [get_property $endpoint slack_max]
+        set best ""
+        set best_gain 0.001
+        foreach pin [lrange $pins 1 end] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set master [[$inst getMaster] getName]
+            # Clock gates and the two-drive reset flop stay as they are (set_repair_cells)
+            if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]
+                || $family in {sg13g2_lgcp sg13g2_slgcp sg13g2_dfrbp}} {
+                continue
+            }
+            set larger {}
+            foreach cell [get_lib_cells */${family}_*] {
+                set name [get_name $cell]
+                if {[regexp "^${family}_(\\d+)\$" $name -> other] && $other > $size} {
+                    lappend larger [list $other $name]
+                }
+            }
+            if {[llength $larger] == 0} {
+                continue
+            }
+            set next [lindex [lsort -integer -index 0 $larger] 0 1]
+            if {![replace_cell [$inst getName] $next]} {
+                continue
+            }
+            set gain [expr {[get_property $endpoint slack_max] - $endpoint_slack}]
+            set new_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            replace_cell [$inst getName] $master
+            if {$gain > $best_gain && $new_wns >= $wns - 1e-6} {
+                set best [list $inst $next]
+                set best_gain $gain
+            }
+            # The sequential startpoint ends the data path
+            if {[[$inst getMaster] isSequential]} {
+                break
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best inst next
+        replace_cell [$inst getName] $next
+        incr steps
+    }
+    return $steps
+}
