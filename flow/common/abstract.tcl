@@ -15,7 +15,25 @@ if {$stage eq "final"} {
   set ::clock_tree_built 1
   load_stage final.odb [list $corner]
   set_propagated_clock [all_clocks]
-  read_spef $build/final.spef
+
+  # Scale the wires' capacitance to the corner
+  # The sign-off times the slow corner with maximum and the fast corner with minimum RC: its parasitics of the same
+  # layout carry 1.12 and 0.88 times the extracted capacitance (their C_UNIT), the resistance as extracted. Views
+  # written from the nominal extraction made the slow view's input arcs too short: the chip's sign-off read u_ch0's
+  # rst_n at -0.128 ns where flat timing of both levels read -0.508 ns.
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set file [open $build/final.spef]
+  set text [read $file]
+  close $file
+  if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text] != 1} {
+    error "abstract: no '*C_UNIT 1 PF' line in $build/final.spef"
+  }
+  set file [open $build/abstract/final_$corner.spef w]
+  puts -nonewline $file $text
+  close $file
+  unset text
+  read_spef $build/abstract/final_$corner.spef
+  puts "abstract: parasitics read with capacitance scaled by $scale"
 
   # Stop on a net that the extraction missed
   # The tree builder's dummy loads drive nothing, so their outputs have no

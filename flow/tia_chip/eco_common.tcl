@@ -172,3 +172,87 @@ proc eco_size_worst_paths {margin max_steps} {
     }
     return $steps
 }
+
+# The next larger size of a cell's family, or "" where it is the largest or not to be sized
+proc eco_next_size {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]
+        || $family in {sg13g2_lgcp sg13g2_slgcp sg13g2_dfrbp}} {
+        return ""
+    }
+    set larger {}
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${family}_(\\d+)\$" $name -> other] && $other > $size} {
+            lappend larger [list $other $name]
+        }
+    }
+    if {[llength $larger] == 0} {
+        return ""
+    }
+    return [lindex [lsort -integer -index 0 $larger] 0 1]
+}
+
+# Size up the drivers of slew and capacitance misses
+# Detailed routing can take a net in the strip above the result buffer's pins on a long detour (route 14: an
+# sg13g2_a21oi_1 into 215 fF, 2.7 ns of slew), which the placement estimate never saw. Each driver of a pin over its
+# limit moves up two sizes where its family has them, so that the rerouted wire keeps a margin. The pads' board-side
+# pins are over their Liberty limits by design (the sign-off judges them by their tables' range) and are left out.
+# Returns the pins that are still over after the last round.
+proc eco_size_electrical {rounds} {
+    set left {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators
+        set text [sta::redirect_string_end]
+        set over {}
+        foreach line [split $text "\n"] {
+            set line [string trim $line]
+            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+                lappend over $pin
+            } elseif {[string match *VIOLATED* $line]} {
+                error "eco: unread line in the slew and capacitance report: $line"
+            }
+        }
+        set drivers [dict create]
+        set left {}
+        foreach name [lsort -unique $over] {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                # A port: the pads' board side
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isPad]} {
+                continue
+            }
+            set driver ""
+            foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set driver [sta::sta_to_db_inst [get_cells -of_objects $other]]
+            }
+            if {$driver eq "" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock]} {
+                lappend left $name
+                continue
+            }
+            dict set drivers [$driver getName] $driver
+        }
+        set sized 0
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            set next [eco_next_size $master]
+            if {$next ne "" && [eco_next_size $next] ne ""} {
+                set next [eco_next_size $next]
+            }
+            if {$next eq "" || ![replace_cell $name $next]} {
+                lappend left $name
+                continue
+            }
+            puts "eco: $name $master -> $next for slew or capacitance"
+            incr sized
+        }
+        puts "eco: electrical round $round, [llength $over] pins over, $sized drivers sized"
+        if {$sized == 0} {
+            break
+        }
+    }
+    return $left
+}

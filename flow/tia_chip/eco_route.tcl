@@ -37,9 +37,9 @@ foreach inst $resized {
 }
 
 # The hold margin
-# A first trial that repaired only paths below 0 ns left one path at -0.004 ns at sign-off; the new nets carry no
-# parasitics here.
-set hold_margin 0.03
+# A first trial that repaired only paths below 0 ns left one path at -0.004 ns at sign-off, and on route 14 a margin
+# of 0.03 ns left two at -0.006 ns: the new nets carry no parasitics here, and the touched nets are routed again.
+set hold_margin 0.06
 
 # The delay cell
 # sg13g2_dlygate4sd3_1, the kit's longest, on every such path: the paths are a register and a few gates long, so

@@ -1,10 +1,12 @@
-# Chip setup ECO on the routed database: gate sizes only
+# Chip setup and electrical ECO on the routed database: gate sizes only
 #
 # Route 13's sign-off misses setup at the slow corner on two groups of paths, each a few gates long on either side of
 # long repeater chains: the packer's channel choice into u_result_input0's head register (-0.352 ns in func and bist)
 # and the deserializer into u_event_fifo1's storage through an entry enable across u_ch1 (-0.625 ns in capture).
 # Each path has a weak gate driving a long wire or a wide fanout (a nand2_1 into 183 fF, buf_1 fanout trees with
 # 0.35 ns slews), so larger gates of the same function mend them without new wires.
+#
+# In func mode the session also sizes up the drivers of pins over their slew or capacitance limit.
 #
 # This session runs once a mode (CHIP_MODE func, then capture) at the slow corner, with the sign-off's parasitics
 # of that corner (CHIP_ECO_SLOW_SPEF), after the sizes that earlier sessions chose (CHIP_ECO_SIZES). It only
@@ -27,6 +29,14 @@ set before [eco_masters]
 repair_timing -setup -setup_margin 0.1 -sequence sizeup -max_passes 100
 set steps [eco_size_worst_paths 0.1 200]
 puts "eco: $steps more gates sized on the worst paths"
+
+# Size up the drivers of slew and capacitance misses, once, in the first session
+if {$mode eq "func"} {
+    set left [eco_size_electrical 4]
+    if {[llength $left] > 0} {
+        puts "eco: still over a slew or capacitance limit after sizing: [lrange $left 0 9]"
+    }
+}
 set after_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 # Write the new sizes
