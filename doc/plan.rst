@@ -377,13 +377,14 @@ The channel counts with its placed cells (repair buffers and ties included), the
    * - SRAMs, 3 of 512 x 32 and 6 of 512 x 64
      - 3 x 79,720 + 6 x 150,102 = 1,139,774 um2
    * - standard cells, shared logic
-     - 267,181 um2
+     - 279,976 um2
    * - standard cells, two channels
-     - 2 x 746,587 = 1,493,174 um2
+     - 2 x 748,072 = 1,496,144 um2
    * - total over 0.52
-     - 5,577,172 um2, a side of 2,361.6 um
+     - 5,607,490 um2, a side of 2,368.0 um
 
-The side is rounded to the nearest 30.24 um, the least common multiple of the 0.48 um site and the 3.78 um row, which gives a core of 2,358.72 um at 52.1%.
+The side is rounded to the nearest 30.24 um, the least common multiple of the 0.48 um site and the 3.78 um row, which gives a core of 2,358.72 um at 52.4%.
+At the freeze the flow printed 267,181 um2 for the shared logic and 746,587 um2 for a channel (52.1% on the same side); the figures above are those that ``make chip-floorplan`` printed for chip route 14.
 With 393.12 um on each side for the core ring, the pad escape, the 180 um pads, the bond pads and the seal-ring margin, the die is 3,144.96 um square.
 
 The two channel partitions take their outline from the core.
@@ -422,3 +423,20 @@ Power grid
 The TopMetal1 straps stop at the partitions, whose own TopMetal1 straps carry their supply pins, so the spine is fed along the horizontal TopMetal2 straps from the east and west ring.
 These straps are 12 um wide at a 75.6 um pitch for each net.
 With 4 um straps, route 2 had 1.92% of static drop in the spine against the 1.0% share of the top.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top is timed on tia_channel's Liberty views, one written for each corner in a session of its own from the routed and extracted partition (``make channel-abstract``).
+The sign-off times the slow corner with maximum and the fast one with minimum RC: its parasitics of a layout carry 1.12 and 0.88 times the extracted capacitance, and the resistance as extracted.
+Each view therefore reads the partition's extraction with its capacitance scaled to the view's corner.
+Views written from the nominal extraction, up to chip route 13, made the slow view's input arcs short: on route 13 with its ECO, the chip's sign-off met setup at ``u_ch1``'s ``rst_n``, while flat timing of both levels read -0.340 ns on the same reset into the record bank's clock-gate enable.
+
+Repairs on the routed chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold at the top are closed on the routed database with the sign-off's own parasitics (``make chip-eco``, after ``make chip-eco-parasitics``).
+Two sessions at the slow corner, in func and then in capture mode, choose larger gates of the same function on the paths below 0.1 ns of setup slack: the resizer first, then one gate a step on the worst path; in func mode each driver of a pin over its slew or capacitance limit also moves up two sizes, since detailed routing can take a net above the result buffer's pins on a long detour that placement never saw.
+A third session at the fast corner applies those sizes, puts a delay cell (``sg13g2_dlygate4sd3_1``) in front of the first gate after the startpoint of each capture-mode hold path below 0.06 ns, on that gate's input alone, in up to three rounds, legalizes the new and resized cells with every other cell locked, and routes the touched nets again.
+Those hold paths run from ``u_event_fifo1``'s storage registers, which hang on the cap_clk tree and in the test modes run on core_clk through the capture clock mux, into its ``ev_data`` registers on the core_clk tree; in func mode they cross between clocks.
+

@@ -89,6 +89,8 @@ The later checks were seen to fail as follows.
 ``check-chains`` failed on a netlist with a scan wire cut, on a chain file without one lockup line, and on a missing chain file.
 ``check-bist-clock`` failed on a database in which one SRAM's ``A_BIST_CLK`` was moved to a net of its own and another's ``A_DLY`` was tied low.
 The view annotation check stopped on a SPEF with one net removed.
+The chip ECO (``make chip-eco``) stops in the same way: fed route 14's slow parasitics with the net of ``wire3542`` removed, its first session stopped with "nets without parasitics: wire3542/X".
+Up to chip route 13, ``flat-timing`` read the kit's standard-cell Liberty under ``libs.ref``, a later revision (0.1.4) than the copy in the flow's platform (0.1.3) that the flow and the sign-off read, with pin capacitances and delays a few percent higher; that alone made the channel's calibration path 0.33 ns slower flat than in the channel's sign-off (-0.207 against +0.143 ns). It now reads the flow's copy (``FLAT_STDCELL_LIB_DIR``), and on route 13 with its ECO it reads that path at +0.143 ns, as the channel's sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +120,7 @@ Without the functional power figures, the corrected judgement stops and fails.
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.
-``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's, route 5's, route 12's and route 13's in theirs. On routes 5, 12 and 13, ``make gl-scan`` again passes 58 of 58 checks (routes 12 and 13: chip chains of 2,200 or 2,201 flops; route 13 with lockup latches at the link clocks), and on routes 12 and 13 ``make gl-bist-tap`` passes 5 of 5.
+``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's, route 5's, route 12's, route 13's and route 14's in theirs. On routes 5, 12, 13 and 14, ``make gl-scan`` again passes 58 of 58 checks (routes 12 to 14: chip chains of 2,200 or 2,201 flops; routes 13 and 14 with lockup latches at the link clocks), and on routes 12, 13 and 14 ``make gl-bist-tap`` passes 5 of 5.
 
 Coverage
 --------
@@ -231,7 +233,8 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlist (``make gl-xcheck``) fails on its register probes: in both channels ``u_tdev.scaled_q``, ``difference_q``, ``square_operand`` and ``u_mtie.extreme_min``, ``extreme_max``, ``range_q`` are unknown after reset, because they load every cycle from SRAM read registers, which have no reset, and the kit's model reads an unwritten entry as X. No control output is unknown. The RTL check does not list these registers, and the netlist check keeps them until the specification says whether such data registers may hold unknown values before their first valid record.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.
-* Flat timing (``make flat-timing``, chip route 13) finds misses that the chip's sign-off on the channel's Liberty view cannot see: the reset from the chip's synchronizer into the record banks' clock-gate enables (-0.611 ns in u_ch0 and -0.439 ns in u_ch1 at the slow corner; route 12: -0.357 and -0.349 ns), and a calibration path inside each channel with the top's clock (-0.207 ns). On that calibration path the flat run reads the same cells and parasitics 0.33 ns slower than the channel's own sign-off (data path 7.98 ns against 7.65 ns, +0.143 ns there); the cause is not found. Its top-level setup paths are the ones sign-off reports too (-0.500 ns from the packer's channel choice into ``u_result_input0``'s head register, and -0.757 ns in capture from the deserializer into ``u_event_fifo1``'s storage), and its hold misses in shift and capture (-0.174 ns fast) lie on ``u_event_fifo1``'s storage into ``ev_data``, which sign-off reads at -0.125 ns; in func mode it misses hold by 0.007 ns at the fast corner inside both channels, on a scan hop (``u_bank.bank[1288]`` into ``u_control.lengths[19]``) where the channel's own sign-off finds no hold slack below +0.021 ns.
+* Flat timing (``make flat-timing``, chip route 14) fails on one path group that the chip's sign-off on the channel's Liberty view cannot see: the release of the chip's core reset from ``u_core_reset_sync`` into the record banks' clock-gate enables inside the channels (``u_bank.u_gate``), -0.193 ns in u_ch0 and -0.053 ns in u_ch1 at the slow corner in func and bist (route 13 with its ECO: -0.168 and -0.340 ns; route 13: -0.611 and -0.439 ns). Two causes were found. The views of routes 2 to 13 were written from the nominal extraction, while the sign-off's slow parasitics carry 1.12 times the capacitance; route 14's views read the scaled extraction, which lengthened ``rst_n``'s setup arc from 2.983 to 3.133 ns. The rest lies in OpenSTA's ``write_timing_model``, whose setup arc for ``rst_n`` leaves the clock-gating checks out: in the view's own session the path from ``rst_n`` to ``u_bank.u_gate`` asks for 3.34 ns (3.640 ns of data, 0.605 ns of clock to the gate, 0.304 ns of setup), against the view's 3.133 ns. The channel meets its own reset budget (30% of the period after the mean clock arrival, +0.124 ns at that gate); the top delivers ``rst_n`` about 0.2 ns after it, through the repeater chain from the south band around u_ch1, and its sign-off, reading the view, finds +0.1 ns there. No view is post-processed, and the top is not yet changed for it (see the route 14 record).
+* Every other flat figure of route 14 meets: the calibration path inside each channel reads +0.143 ns as in the channel's sign-off, and hold is met in every mode and corner (+0.015 ns worst, fast corner in shift and capture). Up to route 13 the flat run read the kit's later standard-cell Liberty, which made that calibration path 0.33 ns slower than in the channel's sign-off and put two scan hops inside the channels 0.007 ns under hold.
 * The shared read mux of the command unit and the read mux of ``u_event_fifo1`` were placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Route 13 keeps each such cone on one side (``settle_cones``), and both read paths meet; wider uses of the rule, and moving whole modules into the spine, left global routing with overflow in the strip above the result buffer (route 13 record).
 * Placing the core reset synchronizer between the two channels' reset pins, which the flat reset misses call for, overflowed global routing by 8 edges on route 13's trial; the synchronizer stays where placement puts it.
 * The response queue's assertion that no pop comes without a held response skips the first two link edges: gate-level runs of the chip RTL from random register values hold the registered pop high before the reset reaches it.

@@ -186,9 +186,29 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - -0.125 fast in shift and capture (6 endpoints), func met at every corner
      - 0
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
-     - core 2358.72 um at 52.1%, die 3144.96 um
+     - core 2358.72 um at 52.4%, die 3144.96 um
      - tia_chip_route13.rst
+   * - tia_chip
+     - route 13 with the ECO on its routed database (views from the nominal extraction)
+     - ECO, filled and sealed GDS, full sign-off: SIGNOFF OPEN (routing tool row only)
+     - +0.101 (sign-off, extracted, slow)
+     - 0
+     - +0.034 fast
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - core 2358.72 um at 52.4%, die 3144.96 um
+     - tia_chip_route14.rst (trials)
+   * - tia_chip
+     - route 14 (channel views at corner RC, ECO on the routed database)
+     - ECO, filled and sealed GDS, full sign-off: SIGNOFF OPEN (routing tool row only)
+     - +0.045 func and bist, +0.083 capture (sign-off, extracted, slow)
+     - 0
+     - +0.015 fast in shift and capture, +0.059 func
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - core 2358.72 um at 52.4%, die 3144.96 um
+     - tia_chip_route14.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 13).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 14).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, route 13](runs/images/tia_chip_routed.png)
+![Routed chip, route 14](runs/images/tia_chip_routed.png)
 
 The design is built in two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document and the review findings in the design review, all under `doc/`.
@@ -17,24 +17,24 @@ The design is not signed off.
 The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from 52% utilization; each RTL change since names the sign-off finding it answers.
 Both levels are routed to GDS with no router marker.
 
-* `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and every input that this report records is unchanged in chip route 13's checkout. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
-* `tia_chip` (route 13): SIGNOFF OPEN, so the chip is not signed off. 28 checks pass, among them DRC (the main and density decks, no marker), LVS, antenna, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.82% on VSS) and electrical. Open and on the pending list: setup -0.625 ns in capture (the deserializer into `u_event_fifo1`'s storage) and -0.352 ns in func and bist (the packer's channel choice into `u_result_input0`'s head register), hold -0.125 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register; the hold ECO stage `make chip-eco-hold` brought it to -0.004 ns on one path in a slack-only run of its layout, which is not yet signed), and the routing-layer tool row. The figures are in `runs/tia_chip_route13.rst`; route 12's full sign-off (setup -1.044 ns, hold -0.020 ns) in its own.
+* `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and every input that this report records is unchanged in chip route 14's checkout. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
+* `tia_chip` (route 14, with the ECO on its routed database): SIGNOFF OPEN, so the chip is not signed off. 29 checks pass, among them slack in every mode and corner (setup +0.045 ns, hold +0.015 ns), DRC (the main and density decks, no marker), LVS, antenna, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.82% on VSS) and electrical. The one open item is the routing-layer tool row. The project's flat timing of both levels still fails on the release of the core reset into the record banks' clock-gate enables inside the channels (-0.193 ns in u_ch0, -0.053 ns in u_ch1), which the sign-off cannot see on the channel's view (verification notes, Known weaknesses). The figures are in `runs/tia_chip_route14.rst`; route 13's sign-off (setup -0.625 ns, hold -0.125 ns) in its own.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.124 ns in func, capture and bist. Chip: sign-off setup -0.352 ns in func and bist (the packer's channel choice into `u_result_input0`'s head register, 6 endpoints) and -0.625 ns in capture (the deserializer into `u_event_fifo1`'s storage through an entry enable on the far side of u_ch1, 10 endpoints); route 12: -1.044 ns; recovery and removal met | channel route 3, chip routes 12 and 13 |
-| Hold at every corner | channel: +0.021 ns (fast). Chip: sign-off func and bist met at every corner (+0.068 ns fast); shift and capture -0.125 ns at the fast corner and -0.074 ns typical on six paths from `u_event_fifo1`'s storage into its output register (route 12's two scan-path misses are gone); flat timing of both levels: see the route 13 record | channel route 3, chip route 13 |
+| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.124 ns in func, capture and bist. Chip: sign-off setup +0.045 ns in func and bist (the core reset into `u_ch0`'s `rst_n`), +0.083 ns in capture; recovery and removal met; route 13: -0.625 ns. Flat timing of both levels: -0.193 ns on the core reset into the record bank's clock-gate enable inside u_ch0, -0.053 ns inside u_ch1 | channel route 3, chip route 14 |
+| Hold at every corner | channel: +0.021 ns (fast). Chip: sign-off met in every mode and corner, +0.015 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register, after the ECO's delay cells), +0.059 ns in func and bist; flat timing of both levels met, +0.015 ns worst | channel route 3, chip route 14 |
 | One edge every 3N+4 cycles per channel | `FIGURE edge_cycles 22` at N = 6 (limit 22) | bench run `test=workload` |
 | N from 6 to 10, nearest 31,500 instances | N = 6; 2 x 35,743 + 16,064 = 87,550 synthesized cells (chip route 12), so the planned total is missed at every N | plan, Sizes |
 | Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | 35,743 and 16,064 synthesized cells (chip route 12) | `make channel-synth`, `make chip-synth` |
-| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 13 |
-| Starting utilization 52% in a square core | core 2,358.72 um square at 52.1% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.3% with scan flops | plan, Floorplan; `make check-chip` |
+| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 14 |
+| Starting utilization 52% in a square core | core 2,358.72 um square at 52.4% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.7% with scan flops (chip route 14) | plan, Floorplan; `make check-chip` |
 | 250 um keep-out at the south-west core corner | placed as a blockage on every layer | chip floorplan |
 | Pad sides, 74 pads, one VDD and VSS pad per side | placed | `flow/tia_chip/pads.tcl` |
 | Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | signal layers set; Metal5 straps only over the SRAMs (see the power grid record) | chip power grid record |
-| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: at most 1.065% on VDD and 1.250% on VSS against 2%, the top alone 1.250% on VSS against its share of 1.26% | channel route 3, chip route 13, `make ir-combined` |
-| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels (5 of 5) | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap`, chip route 12 |
-| Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.9% (chip); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | `signoff run`, channel route 3, chip route 12 |
+| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: at most 1.065% on VDD and 1.250% on VSS against 2%, the top alone 1.250% on VSS against its share of 1.26% | channel route 3, chip route 14, `make ir-combined` |
+| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels (5 of 5) | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap`, chip route 14 |
+| Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.9% (chip); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | `signoff run`, channel route 3, chip route 14 |
 
 Open items are listed in `signoff/pending` and in the verification notes (Known weaknesses).
 
@@ -43,7 +43,7 @@ Open items are listed in `signoff/pending` and in the verification notes (Known 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at every level signs the design off.
 It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 13, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
+One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 14, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
 
 ## Use
 
@@ -58,7 +58,7 @@ The full build and sign-off, which takes about four hours on 8 threads:
 
     make signoff
 
-It builds the channel to GDS and its views, runs `signoff run` on it, builds the chip to GDS on those views and runs `signoff run` on it, then runs the project's own checks (`OWN_CHECKS`) and writes the hand-off views.
+It builds the channel to GDS and its views, runs `signoff run` on it, builds the chip to GDS on those views, runs sign-off's slack check on the routed chip for its parasitics, runs the ECO on the routed database with them, writes the final chip database and runs `signoff run` on it, then runs the project's own checks (`OWN_CHECKS`) and writes the hand-off views.
 Every stage runs again only when the content of one of its inputs changed.
 
 Other targets:
@@ -67,7 +67,7 @@ Other targets:
 |---|---|
 | `make channel-finish`, `make channel-abstract` | channel flow to GDS; extraction and the timing and physical views, one corner per session |
 | `make chip-finish`, `make chip-final-image` | chip flow to the filled and sealed GDS; picture |
-| `make chip-eco-hold`, `make chip-finish CHIP_FINISH_FROM=route_eco` | hold ECO on the routed database from a sign-off's fast parasitics (`CHIP_ECO_SPEF`), and the final database from it |
+| `make chip-eco-parasitics`, `make chip-eco`, `make chip-finish CHIP_FINISH_FROM=route_eco` | sign-off's slack check on the routed database for its parasitics; the ECO on the routed database (larger gates on the setup misses in func and capture mode, delay cells on the capture-mode hold misses, the touched nets routed again); the final database from it |
 | `make channel-place`, `make chip-place`, `make channel-timing`, `make chip-timing` | flows through detailed placement, timing in every mode |
 | `make check-channel`, `make check-chip` | placed design against the floorplan and scan targets |
 | `make flat-timing` | the chip timed flat, both final netlists and SPEFs, every mode and corner |
