@@ -99,13 +99,16 @@ proc set_repair_cells {} {
 
 # Set the signal layers
 # Metal2 and Metal3 carry the cell pins and keep the largest reserve. Route 13 left six edges over by one track
-# above the result buffer's pins with 0.5 on Metal3, so Metal3 keeps 0.45.
+# above the result buffer's pins with 0.5 on Metal3, so Metal3 keeps 0.45. Route 15 left seven edges over on Metal5
+# and two on Metal3 in the same strip with 0.15 on Metal5, while Metal5 carried 7% of its tracks over the whole
+# core; Metal5, the upper horizontal layer, keeps 0.05.
 proc set_signal_layers {} {
     global min_routing_layer max_routing_layer
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.45
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.05
 }
 
 # Give the forwarded hl_clk its latency before the clock tree

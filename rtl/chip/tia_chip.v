@@ -44,7 +44,7 @@ module tia_chip (
     wire        scan_en_core;
 
     // Channel nets
-    wire        core_reset_n;
+    wire        channel_reset_n;
     wire        bist_start;
     wire        cfg_write;
     wire [12:0] cfg_addr;
@@ -422,7 +422,7 @@ module tia_chip (
         .hl_out_data    (hl_out_data_core),
         .hl_out_valid   (hl_out_valid_core),
         .tdo            (tdo_core),
-        .core_reset_n   (core_reset_n),
+        .channel_reset_n (channel_reset_n),
         .ch0_ev_valid   (ch0_ev_valid),
         .ch0_ev_ready   (ch0_ev_ready),
         .ch0_ev_data    (ch0_ev_data),
@@ -459,7 +459,7 @@ module tia_chip (
     // Chain the channels' scan segments from hl_in_data. The flow puts the top segment in front of u_ch0.
     tia_channel u_ch0 (
         .core_clk   (core_clk_core),
-        .rst_n      (core_reset_n),
+        .rst_n      (channel_reset_n),
         .ev_valid   (ch0_ev_valid),
         .ev_ready   (ch0_ev_ready),
         .ev_data    (ch0_ev_data),
@@ -485,7 +485,7 @@ module tia_chip (
 
     tia_channel u_ch1 (
         .core_clk   (core_clk_core),
-        .rst_n      (core_reset_n),
+        .rst_n      (channel_reset_n),
         .ev_valid   (ch1_ev_valid),
         .ev_ready   (ch1_ev_ready),
         .ev_data    (ch1_ev_data),

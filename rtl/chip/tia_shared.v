@@ -20,7 +20,7 @@ module tia_shared (
     output wire [7:0]  hl_out_data,
     output wire        hl_out_valid,
     output wire        tdo,
-    output wire        core_reset_n,
+    output wire        channel_reset_n,
     output wire        ch0_ev_valid,
     input  wire        ch0_ev_ready,
     output wire [47:0] ch0_ev_data,
@@ -155,6 +155,24 @@ module tia_shared (
         .rst_n_test (rst_n),
         .rst_n_out  (core_reset_n)
     );
+
+    // Release the channels one core cycle after the shared logic
+    // The synchronizer sits with the shared logic, and on chip route 14 its release reached the record banks' clock
+    // gates inside the channels 0.2 ns after the channels' reset budget (flat timing). This register is placed
+    // beside the channels' reset pins and repeats the release one cycle later; it asserts with the core reset, and
+    // in scan test the pad's reset passes straight through, as at the synchronizer. No channel handshake can start
+    // in the first cycle after the release: the event FIFOs are empty and the host link has not delivered a command.
+    reg channel_reset_q;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            channel_reset_q <= 1'b0;
+        end else begin
+            channel_reset_q <= 1'b1;
+        end
+    end
+
+    assign channel_reset_n = test_mode ? rst_n : channel_reset_q;
 
     tia_clock_mux u_cap_clock_mux (
         .clk0    (cap_clk),
