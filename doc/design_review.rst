@@ -59,7 +59,7 @@ The last column names the covering test and says what it showed on the design, o
      - The SRAM Liberty has no arc from ``A_BIST_EN``, so bist mode by case analysis on it repeats func, and a BIST clock on its own branch would miss the early SRAM clock.
      - medium
      - ``A_BIST_CLK`` on the ``A_CLK`` net at all nine macros; bist-mode case analysis on pins whose checks it switches.
-     - Bist mode holds ``A_MEN`` at 0 by case analysis, and the sign-off exceptions check finds that they match paths. ``make check-bist-clock`` on the routed databases of route 2, and again on chip route 4, finds ``A_BIST_CLK`` on the ``A_CLK`` net and ``A_DLY`` tied high at all nine SRAMs; so do chip routes 12, 13 and 14. Closed.
+     - Bist mode holds ``A_MEN`` at 0 by case analysis, and the sign-off exceptions check finds that they match paths. ``make check-bist-clock`` on the routed databases of route 2, and again on chip route 4, finds ``A_BIST_CLK`` on the ``A_CLK`` net and ``A_DLY`` tied high at all nine SRAMs; so do chip routes 12 to 15. Closed.
    * - R10
      - ``cap_rst_n`` clears the FIFO read side at any point of the core cycle while the channel samples ``ev_valid`` and ``ev_data``.
      - medium
@@ -69,17 +69,17 @@ The last column names the covering test and says what it showed on the design, o
      - Host link outputs launched on the edge that raises ``hl_clk`` miss hold against the 0 ns minimum output delay.
      - medium
      - Outputs launched on ``hl_ogclk``, one core cycle after ``hl_clk`` rises.
-     - Chip route 2, flat timing of both final netlists in func mode: ``hl_out_*`` setup +0.36 ns at the slow corner and +1.72 ns at the fast one (``hl_out_valid``), hold +5.88 ns and +7.10 ns. Chip route 4, the same check: setup +0.028 ns at the slow corner (``hl_out_data[7]``) and +1.49 ns at the fast one, hold +7.08 ns and +7.60 ns. Chip route 12, the same check: setup +1.598 ns at the slow corner (``hl_out_data[4]``), hold +6.44 ns at the slow corner and +7.36 ns at the fast one. Chip route 13, sign-off in func mode: setup +0.834 ns at the slow corner (``hl_out_data[7]``), hold +6.40 ns at the slow corner and +7.38 ns at the fast one. Chip route 14, the same: setup +0.699 ns (``hl_out_data[7]``), hold +6.59 ns and +7.43 ns. Closed.
+     - Chip route 2, flat timing of both final netlists in func mode: ``hl_out_*`` setup +0.36 ns at the slow corner and +1.72 ns at the fast one (``hl_out_valid``), hold +5.88 ns and +7.10 ns. Chip route 4, the same check: setup +0.028 ns at the slow corner (``hl_out_data[7]``) and +1.49 ns at the fast one, hold +7.08 ns and +7.60 ns. Chip route 12, the same check: setup +1.598 ns at the slow corner (``hl_out_data[4]``), hold +6.44 ns at the slow corner and +7.36 ns at the fast one. Chip route 13, sign-off in func mode: setup +0.834 ns at the slow corner (``hl_out_data[7]``), hold +6.40 ns at the slow corner and +7.38 ns at the fast one. Chip route 14, the same: setup +0.699 ns (``hl_out_data[7]``), hold +6.59 ns and +7.43 ns; chip route 15: setup +1.495 ns (``hl_out_valid``), hold +6.44 ns and +7.38 ns. Closed.
    * - R12
      - March C- on all nine SRAMs at once draws about twice the functional SRAM power.
      - medium
      - Each channel tests its SRAMs one at a time while the top tests the result buffer.
-     - Bench run ``bist`` prints 20,757 cycles for the run. ``make shift-power`` measures the BIST power of each level on the final netlists, and ``make ir-combined`` takes the larger of functional, shift and BIST power into the combined IR drop; see the verification notes for the figures of route 2 and the chip route 12, 13 and 14 records for theirs. On route 14 the whole chip draws 130.05 mW in BIST against 139.71 mW on the functional workload, each channel 48.70 against 53.92 mW; the top's own cells draw 32.65 against 31.88 mW, since the result buffer runs March C- without a break, and the IR loads take that larger figure.
+     - Bench run ``bist`` prints 20,757 cycles for the run. ``make shift-power`` measures the BIST power of each level on the final netlists, and ``make ir-combined`` takes the larger of functional, shift and BIST power into the combined IR drop; see the verification notes for the figures of route 2 and the chip route 12 to 15 records for theirs. On route 15 the whole chip draws 129.76 mW in BIST against 139.24 mW on the functional workload, each channel 48.71 against 53.92 mW; the top's own cells draw 32.35 against 31.40 mW, since the result buffer runs March C- without a break, and the IR loads take that larger figure.
    * - R13
      - Capture-port hold at the slow corner fails when the capture registers sit on a deep cap_clk tree.
      - medium
      - Capture registers at the west pads on the first level of the cap_clk tree.
-     - The capture registers now sit at the cap_clk register mean (sign-off holds port registers within 0.5 ns of it), and hold on the capture inputs is repaired with delay cells after the tree. Chip route 2, flat timing in func mode: capture-input hold +0.04 ns at the slow corner and +0.56 ns at the fast one. Chip route 4: +0.165 ns at the slow corner (``cap_data[12]``). Chip route 12, sign-off in func mode: +0.173 ns at the slow corner (``cap_data[13]``); chip route 13: +0.132 ns (``cap_data[13]``); chip route 14: +0.127 ns (``cap_data[13]``). Closed.
+     - The capture registers now sit at the cap_clk register mean (sign-off holds port registers within 0.5 ns of it), and hold on the capture inputs is repaired with delay cells after the tree. Chip route 2, flat timing in func mode: capture-input hold +0.04 ns at the slow corner and +0.56 ns at the fast one. Chip route 4: +0.165 ns at the slow corner (``cap_data[12]``). Chip route 12, sign-off in func mode: +0.173 ns at the slow corner (``cap_data[13]``); chip route 13: +0.132 ns (``cap_data[13]``); chip route 14: +0.127 ns (``cap_data[13]``); chip route 15: +0.081 ns (``cap_data[13]``). Closed.
    * - R14
      - With N of 9 or 10 and doubling intervals, m reaches 256 and 512, beyond the 511-sample prefix history and the tree.
      - medium

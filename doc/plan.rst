@@ -87,6 +87,10 @@ The TAP is the exception (see below).
 
 ``rst_n`` and ``cap_rst_n`` must be held low for at least three cycles of the slower clock (30 ns), so that the synchronizers of the other domain see them.
 
+The channels take the core reset through one more register in core_clk (``channel_reset_q`` in the shared logic), which asserts with the synchronizer's output and releases one core cycle after it; in test mode the ``rst_n`` pad passes straight through, as at the synchronizer.
+The register stands beside the two channels' reset pins, so that the release reaches the channels' first clock gates within the channel's reset budget; from the synchronizer in the south band it took 0.2 ns too long (flat timing of chip route 14).
+No handshake between the shared logic and a channel can start in the first cycle after the shared logic's release: the event FIFOs are empty and the host link has not yet delivered a command.
+
 A crossing FIFO side that is reset from the other domain is reset synchronously.
 Its reset is the other domain's reset passed through a two-stage synchronizer that carries both assertion and release, and every register of that side, pointers included, clears on the synchronized reset.
 The pointer that crosses from the other side passes three synchronizer stages, one more than the reset.
@@ -149,7 +153,7 @@ The update, with signed arithmetic on the 62-bit difference taken modulo 2^62:
     Ef' = Ef + Pf + (e >>> KP)
 
 ``>>>`` is an arithmetic shift that rounds toward minus infinity, and sat32 limits to [-2^31, 2^31 - 1].
-If |e >>> 8| exceeds ``LOCK_LIMIT`` at event 2 or later, lock is lost: the event gives no sample, the record closes with flags 0 and 4, and the event becomes event 0 of a new lock.
+If ``|e >>> 8|`` exceeds ``LOCK_LIMIT`` at event 2 or later, lock is lost: the event gives no sample, the record closes with flags 0 and 4, and the event becomes event 0 of a new lock.
 The channel reports locked (``STATUS[4]``) from event 2 onwards.
 An event reaches the updated ideal edge within 10 core cycles of leaving the crossing FIFO.
 
@@ -377,14 +381,14 @@ The channel counts with its placed cells (repair buffers and ties included), the
    * - SRAMs, 3 of 512 x 32 and 6 of 512 x 64
      - 3 x 79,720 + 6 x 150,102 = 1,139,774 um2
    * - standard cells, shared logic
-     - 279,976 um2
+     - 280,187 um2
    * - standard cells, two channels
      - 2 x 748,072 = 1,496,144 um2
    * - total over 0.52
-     - 5,607,490 um2, a side of 2,368.0 um
+     - 5,607,894 um2, a side of 2,368.1 um
 
 The side is rounded to the nearest 30.24 um, the least common multiple of the 0.48 um site and the 3.78 um row, which gives a core of 2,358.72 um at 52.4%.
-At the freeze the flow printed 267,181 um2 for the shared logic and 746,587 um2 for a channel (52.1% on the same side); the figures above are those that ``make chip-floorplan`` printed for chip route 14.
+At the freeze the flow printed 267,181 um2 for the shared logic and 746,587 um2 for a channel (52.1% on the same side); the figures above are those that ``make chip-floorplan`` printed for chip route 15.
 With 393.12 um on each side for the core ring, the pad escape, the 180 um pads, the bond pads and the seal-ring margin, the die is 3,144.96 um square.
 
 The two channel partitions take their outline from the core.

@@ -120,7 +120,7 @@ Without the functional power figures, the corrected judgement stops and fails.
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.
-``make flat-timing`` fails; its table is in the chip route 2 record, and route 4's, route 5's, route 12's, route 13's and route 14's in theirs. On routes 5, 12, 13 and 14, ``make gl-scan`` again passes 58 of 58 checks (routes 12 to 14: chip chains of 2,200 or 2,201 flops; routes 13 and 14 with lockup latches at the link clocks), and on routes 12, 13 and 14 ``make gl-bist-tap`` passes 5 of 5.
+``make flat-timing`` failed on chip routes 2, 4, 5, 12, 13 and 14 (tables in their records) and passes on route 15 (its record). On routes 5 and 12 to 15, ``make gl-scan`` again passes 58 of 58 checks (routes 12 to 15: chip chains of 2,200 or 2,201 flops; routes 13 to 15 with lockup latches at the link clocks), and on routes 12 to 15 ``make gl-bist-tap`` passes 5 of 5.
 
 Coverage
 --------
@@ -233,9 +233,8 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlist (``make gl-xcheck``) fails on its register probes: in both channels ``u_tdev.scaled_q``, ``difference_q``, ``square_operand`` and ``u_mtie.extreme_min``, ``extreme_max``, ``range_q`` are unknown after reset, because they load every cycle from SRAM read registers, which have no reset, and the kit's model reads an unwritten entry as X. No control output is unknown. The RTL check does not list these registers, and the netlist check keeps them until the specification says whether such data registers may hold unknown values before their first valid record.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.
-* Flat timing (``make flat-timing``, chip route 14) fails on one path group that the chip's sign-off on the channel's Liberty view cannot see: the release of the chip's core reset from ``u_core_reset_sync`` into the record banks' clock-gate enables inside the channels (``u_bank.u_gate``), -0.193 ns in u_ch0 and -0.053 ns in u_ch1 at the slow corner in func and bist (route 13 with its ECO: -0.168 and -0.340 ns; route 13: -0.611 and -0.439 ns). Two causes were found. The views of routes 2 to 13 were written from the nominal extraction, while the sign-off's slow parasitics carry 1.12 times the capacitance; route 14's views read the scaled extraction, which lengthened ``rst_n``'s setup arc from 2.983 to 3.133 ns. The rest lies in OpenSTA's ``write_timing_model``, whose setup arc for ``rst_n`` leaves the clock-gating checks out: in the view's own session the path from ``rst_n`` to ``u_bank.u_gate`` asks for 3.34 ns (3.640 ns of data, 0.605 ns of clock to the gate, 0.304 ns of setup), against the view's 3.133 ns. The channel meets its own reset budget (30% of the period after the mean clock arrival, +0.124 ns at that gate); the top delivers ``rst_n`` about 0.2 ns after it, through the repeater chain from the south band around u_ch1, and its sign-off, reading the view, finds +0.1 ns there. No view is post-processed, and the top is not yet changed for it (see the route 14 record).
-* Every other flat figure of route 14 meets: the calibration path inside each channel reads +0.143 ns as in the channel's sign-off, and hold is met in every mode and corner (+0.015 ns worst, fast corner in shift and capture). Up to route 13 the flat run read the kit's later standard-cell Liberty, which made that calibration path 0.33 ns slower than in the channel's sign-off and put two scan hops inside the channels 0.007 ns under hold.
+* The channel's timing views leave clock-gating checks out of an input's setup arc (OpenSTA's ``write_timing_model``): the path from ``rst_n`` to the record bank's clock gate asks for 3.34 ns between ``rst_n`` and the clock pin in the view's own session, and the slow view gives 3.133 ns. The chip's sign-off, which times the channel on its view, therefore cannot see a late release of the reset at those gates; flat timing of both levels can. On chip route 14 it read -0.193 ns in u_ch0 and -0.053 ns in u_ch1 there (route 13: -0.611 and -0.439 ns, of which about 0.15 ns came from views written from the nominal extraction and 0.33 ns from the kit's later Liberty revision). Route 15 gives the channels a reset register of their own beside their reset pins (plan, Resets), and its flat timing passes in every mode and corner (setup +0.129 ns, hold +0.027 ns). No view is post-processed, so a later change that lengthens the path into a channel's clock-gate enable shows only in flat timing.
 * The shared read mux of the command unit and the read mux of ``u_event_fifo1`` were placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Route 13 keeps each such cone on one side (``settle_cones``), and both read paths meet; wider uses of the rule, and moving whole modules into the spine, left global routing with overflow in the strip above the result buffer (route 13 record).
-* Placing the core reset synchronizer between the two channels' reset pins, which the flat reset misses call for, overflowed global routing by 8 edges on route 13's trial; the synchronizer stays where placement puts it.
+* Placing the core reset synchronizer between the two channels' reset pins overflowed global routing by 8 edges on route 13's trial; the synchronizer stays where placement puts it, and since route 15 the channels take their reset from a register of their own beside their pins.
 * The response queue's assertion that no pop comes without a held response skips the first two link edges: gate-level runs of the chip RTL from random register values hold the registered pop high before the reset reaches it.
-* The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4.
+* The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4 and from route 14 to route 15. On route 15 the synthesis also no longer merges the top bit of ``u_event_fifo0``'s drop count with its Gray copy, so that name left the synchroniser entry.

@@ -208,7 +208,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
      - core 2358.72 um at 52.4%, die 3144.96 um
      - tia_chip_route14.rst
+   * - tia_chip
+     - route 15 (the channels' reset from a register beside their pins; Metal5 reserve 0.05)
+     - ECO, filled and sealed GDS; first full sign-off 28 passed, levels failed (channel report stale), repeat errored in DRC and LVS (run beside the channel's); flat timing passes
+     - +0.129 func and bist, +0.139 capture (sign-off, extracted, slow)
+     - 0
+     - +0.062 fast in shift and capture, +0.072 func
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - core 2358.72 um at 52.4%, die 3144.96 um
+     - tia_chip_route15.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 14).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 15).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

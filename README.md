@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, route 14](runs/images/tia_chip_routed.png)
+![Routed chip, route 15](runs/images/tia_chip_routed.png)
 
 The design is built in two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document and the review findings in the design review, all under `doc/`.
@@ -17,24 +17,24 @@ The design is not signed off.
 The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from 52% utilization; each RTL change since names the sign-off finding it answers.
 Both levels are routed to GDS with no router marker.
 
-* `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and every input that this report records is unchanged in chip route 14's checkout. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
-* `tia_chip` (route 14, with the ECO on its routed database): SIGNOFF OPEN, so the chip is not signed off. 29 checks pass, among them slack in every mode and corner (setup +0.045 ns, hold +0.015 ns), DRC (the main and density decks, no marker), LVS, antenna, equivalence, crossings, levels, gate-level simulation, coverage, IR (0.78% on VDD, 0.82% on VSS) and electrical. The one open item is the routing-layer tool row. The project's flat timing of both levels still fails on the release of the core reset into the record banks' clock-gate enables inside the channels (-0.193 ns in u_ch0, -0.053 ns in u_ch1), which the sign-off cannot see on the channel's view (verification notes, Known weaknesses). The figures are in `runs/tia_chip_route14.rst`; route 13's sign-off (setup -0.625 ns, hold -0.125 ns) in its own.
+* `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and signed again from the checkout of chip route 15, whose chip RTL change it records among its inputs: again SIGNOFF PASS, 29 checks, with the same figures. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
+* `tia_chip` (route 15, the channels' reset from a register beside their pins, with the ECO on its routed database): its first full sign-off passed 28 checks, among them slack in every mode and corner (setup +0.129 ns, hold +0.062 ns), DRC (no marker), LVS, antenna, equivalence, crossings, gate-level simulation, coverage, IR and electrical, and failed `levels` only because the channel's report records the chip RTL that this route changed; the channel was signed again (PASS), but the repeat of the chip's run, started at the same time, errored in DRC and LVS, so route 15 has no complete chip report yet. The project's own checks pass on it, flat timing of both levels included, apart from the placed utilization (pending row). The last complete chip report is route 14's: SIGNOFF OPEN, 29 passed, open only the routing tool row (setup +0.045 ns, hold +0.015 ns), with flat timing failing there on the channels' reset. The figures are in `runs/tia_chip_route15.rst` and `runs/tia_chip_route14.rst`.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.124 ns in func, capture and bist. Chip: sign-off setup +0.045 ns in func and bist (the core reset into `u_ch0`'s `rst_n`), +0.083 ns in capture; recovery and removal met; route 13: -0.625 ns. Flat timing of both levels: -0.193 ns on the core reset into the record bank's clock-gate enable inside u_ch0, -0.053 ns inside u_ch1 | channel route 3, chip route 14 |
-| Hold at every corner | channel: +0.021 ns (fast). Chip: sign-off met in every mode and corner, +0.015 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register, after the ECO's delay cells), +0.059 ns in func and bist; flat timing of both levels met, +0.015 ns worst | channel route 3, chip route 14 |
+| Core clock 118 MHz at the slow corner with OCV | channel: sign-off setup +0.124 ns in func, capture and bist. Chip: sign-off setup +0.129 ns in func and bist, +0.139 ns in capture; recovery and removal met; flat timing of both levels +0.129 ns; route 14: sign-off +0.045 ns, flat -0.193 ns on the channels' reset | channel route 3, chip route 15 |
+| Hold at every corner | channel: +0.021 ns (fast). Chip: sign-off met in every mode and corner, +0.062 ns at the fast corner in shift and capture (`u_event_fifo1`'s storage into its output register, after the ECO's delay cells), +0.072 ns in func; flat timing of both levels +0.027 ns (inside the channels) | channel route 3, chip route 15 |
 | One edge every 3N+4 cycles per channel | `FIGURE edge_cycles 22` at N = 6 (limit 22) | bench run `test=workload` |
 | N from 6 to 10, nearest 31,500 instances | N = 6; 2 x 35,743 + 16,064 = 87,550 synthesized cells (chip route 12), so the planned total is missed at every N | plan, Sizes |
 | Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | 35,743 and 16,064 synthesized cells (chip route 12) | `make channel-synth`, `make chip-synth` |
-| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 14 |
-| Starting utilization 52% in a square core | core 2,358.72 um square at 52.4% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.7% with scan flops (chip route 14) | plan, Floorplan; `make check-chip` |
+| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), five or six lockup latches a chain (the link clocks count as clocks of their own), traced in the final netlists; 58 of 58 shift checks pass on them | `make check-chains`, `make gl-scan`, chip route 15 |
+| Starting utilization 52% in a square core | core 2,358.72 um square at 52.4% of synthesized top cells, placed channel cells and SRAMs; the placed check counts 53.7% with scan flops (chip routes 14 and 15) | plan, Floorplan; `make check-chip` |
 | 250 um keep-out at the south-west core corner | placed as a blockage on every layer | chip floorplan |
 | Pad sides, 74 pads, one VDD and VSS pad per side | placed | `flow/tia_chip/pads.tcl` |
 | Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | signal layers set; Metal5 straps only over the SRAMs (see the power grid record) | chip power grid record |
-| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: at most 1.065% on VDD and 1.250% on VSS against 2%, the top alone 1.250% on VSS against its share of 1.26% | channel route 3, chip route 14, `make ir-combined` |
-| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels (5 of 5) | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap`, chip route 14 |
-| Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.9% (chip); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | `signoff run`, channel route 3, chip route 14 |
+| Static IR drop at most 2% per rail at 1.25 times the larger of two-channel and scan-shift power (1.0% top, 0.6% channel at functional power) | channel 0.090% (1.08 mV); chip sign-off 0.78% on VDD and 0.82% on VSS at functional power with the channels' power counted; both levels added at 1.25 times the larger of functional, shift and BIST power: at most 1.065% on VDD and 1.250% on VSS against 2%, the top alone 1.250% on VSS against its share of 1.26% | channel route 3, chip route 15, `make ir-combined` |
+| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists of both levels (5 of 5) | bench runs `test=bist`, `test=bistfail`, `make gl-bist-tap`, chip route 15 |
+| Bench, coverage and mutants | 12 runs pass at both levels; coverage 99.0% lines and 97.8% branches (channel), 99.3% and 97.9% (chip); mutants caught: channel 27 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | `signoff run`, channel route 3, chip route 15 |
 
 Open items are listed in `signoff/pending` and in the verification notes (Known weaknesses).
 
@@ -43,7 +43,7 @@ Open items are listed in `signoff/pending` and in the verification notes (Known 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at every level signs the design off.
 It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 14, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
+One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 15, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
 
 ## Use
 
