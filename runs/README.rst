@@ -210,7 +210,7 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - tia_chip_route14.rst
    * - tia_chip
      - route 15 (the channels' reset from a register beside their pins; Metal5 reserve 0.05)
-     - ECO, filled and sealed GDS; first full sign-off 28 passed, levels failed (channel report stale), repeat errored in DRC and LVS (run beside the channel's); flat timing passes
+     - ECO, filled and sealed GDS; SIGNOFF OPEN, 29 passed, open only the routing tool row (run alone after the channel's PASS); flat timing passes
      - +0.129 func and bist, +0.139 capture (sign-off, extracted, slow)
      - 0
      - +0.062 fast in shift and capture, +0.072 func

@@ -26,7 +26,7 @@ tia_chip,exceptions,28
 tia_chip,hold_slack_ns,0.062022
 tia_chip,max_delays_ns,238.898
 tia_chip,period_ns,8.4745
-tia_chip,power_mw,142.24
+tia_chip,power_mw,142.246
 tia_chip,setup_slack_ns,0.128856
 tia_chip,synth_cells,17741
 tia_chip,timed_endpoints,33098

@@ -69,9 +69,18 @@ a mistake: the channel's run emptied and rewrote the channel's sign-off folder, 
 two runs together overloaded the machine. The repeat ended ``SIGNOFF FAIL`` with 26 passed: ``drc`` errored (KLayout
 killed after two hours, one deck not finished), ``lvs`` errored, ``levels`` found no channel run that had judged the
 GDS yet, and ``power`` counted the channel at 34.40 mW in place of its 53.92 mW. Its timing, crossings and other
-figures equal the first run's. ``runs/signoff.csv`` holds the repeat's figures with the power row set back by hand
-to the first run's 142.24 mW. A chip run alone, after the channel's, has not been made: route 15 has no complete
-chip report with ``levels`` passing, and route 14's stays the last complete one.
+figures equal the first run's.
+
+The chip's run was then made alone, after the channel's, with ``--record`` (``signoff run signoff/tia_chip.toml
+--out build/signoff/tia_chip -j 8 --record``), in 48 minutes, DRC taking most of it::
+
+   SIGNOFF OPEN tia_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+Only the tool row ``routing:top_layer`` stays open (the 48 signal pads' bond terminals on TopMetal2). ``levels``
+passes, DRC has no marker outside the black boxes (950 where a bond pad meets its I/O cell, not counted), LVS passes
+24 of 24, and power reads 142.25 mW with each channel at its own run's 53.92 mW. Its figures, which
+``runs/signoff.csv`` now holds, equal the first run's: setup +0.129 ns, hold +0.062 ns, 33,098 timed endpoints.
+This is route 15's complete chip report.
 
 The channel's run took about 38 minutes::
 
@@ -81,7 +90,7 @@ with the figures of route 3 unchanged (setup +0.124 ns, hold +0.021 ns, 53.92 mW
 coverage 99.05% of lines and 97.82% of branches, and mutants 27 of 30 and 19 of 20 caught (three more in each set
 proved equivalent), as before.
 
-The figures below are those of the first chip run:
+The figures below are those of the first chip run, which the run alone repeated:
 
 * slack: met in every mode and corner. Setup +0.129 ns in func and bist at the slow corner (a scan hop from a lockup
   latch into ``u_transmitter``'s ``hl_out_data_q[0]``), +0.139 ns in capture (``u_event_fifo1``'s read pointer into

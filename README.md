@@ -18,7 +18,7 @@ The RTL is frozen (Lohja-TIA plan, Floorplan), and the core outline follows from
 Both levels are routed to GDS with no router marker.
 
 * `tia_channel` (route 3, with port buffers): SIGNOFF PASS, 28 checks, with `--record`; signed again from the checkout of chip route 12, again SIGNOFF PASS, and signed again from the checkout of chip route 15, whose chip RTL change it records among its inputs: again SIGNOFF PASS, 29 checks, with the same figures. Its figures are in `runs/signoff.csv` and `runs/tia_channel_route3.rst`.
-* `tia_chip` (route 15, the channels' reset from a register beside their pins, with the ECO on its routed database): its first full sign-off passed 28 checks, among them slack in every mode and corner (setup +0.129 ns, hold +0.062 ns), DRC (no marker), LVS, antenna, equivalence, crossings, gate-level simulation, coverage, IR and electrical, and failed `levels` only because the channel's report records the chip RTL that this route changed; the channel was signed again (PASS), but the repeat of the chip's run, started at the same time, errored in DRC and LVS, so route 15 has no complete chip report yet. The project's own checks pass on it, flat timing of both levels included, apart from the placed utilization (pending row). The last complete chip report is route 14's: SIGNOFF OPEN, 29 passed, open only the routing tool row (setup +0.045 ns, hold +0.015 ns), with flat timing failing there on the channels' reset. The figures are in `runs/tia_chip_route15.rst` and `runs/tia_chip_route14.rst`.
+* `tia_chip` (route 15, the channels' reset from a register beside their pins, with the ECO on its routed database): SIGNOFF OPEN, 29 passed, with `--record`, run alone after the channel's PASS. Only the tool row `routing:top_layer` is open (the signal pads' bond terminals above Metal5, see Tools). Slack is met in every mode and corner (setup +0.129 ns, hold +0.062 ns), and DRC (no marker), LVS, antenna, equivalence, crossings, gate-level simulation, coverage, IR and electrical pass. An earlier repeat, started beside the channel's run, errored in DRC and LVS; the run alone replaced it. The project's own checks pass on route 15, flat timing of both levels included, apart from the placed utilization (pending row). The figures are in `runs/tia_chip_route15.rst`.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -43,7 +43,7 @@ Open items are listed in `signoff/pending` and in the verification notes (Known 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at every level signs the design off.
 It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 15, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
+One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (tried again with signoff 1.6d on chip routes 3 to 15, last in the run of route 15 alone, with the same result). `make check-chip`, whose routing-layer check leaves the bond terminals out, stands in for it.
 
 ## Use
 
