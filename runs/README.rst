@@ -88,6 +88,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
      - 2208.00 x 895.86 um
      - tia_channel_route3.rst
+   * - tia_channel
+     - route 4 (Metal5 straps in the core grid, ECO on the routed database)
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +0.007 (sign-off, extracted, slow)
+     - 0
+     - +0.022 fast
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean; one slew miss before the ECO
+     - 2208.00 x 895.86 um
+     - tia_channel_route4.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -219,6 +229,6 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - core 2358.72 um at 52.4%, die 3144.96 um
      - tia_chip_route15.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 3), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 15).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 15).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

@@ -1,19 +1,19 @@
 name,figure,value
-tia_channel,bench_bist_cycles,20757
+tia_channel,bench_bist_cycles,20693
 tia_channel,bench_edge_cycles,22
 tia_channel,bench_intervals,6
-tia_channel,cell_area_um2,845607
+tia_channel,cell_area_um2,846452
 tia_channel,core_area_um2,1.97806e+06
 tia_channel,die_area_um2,1.97806e+06
 tia_channel,excepted_endpoints,0
 tia_channel,exceptions,4
-tia_channel,hold_slack_ns,0.018093
+tia_channel,hold_slack_ns,0.022333
 tia_channel,period_ns,8.4745
-tia_channel,power_mw,53.9912
-tia_channel,setup_slack_ns,0.10075
+tia_channel,power_mw,53.9399
+tia_channel,setup_slack_ns,0.006574
 tia_channel,synth_cells,45516
 tia_channel,timed_endpoints,86280
-tia_channel,wire_length_um,2.9128e+06
+tia_channel,wire_length_um,2.91992e+06
 tia_chip,bench_bist_cycles,20693
 tia_chip,bench_edge_cycles,22
 tia_chip,bench_intervals,6

@@ -97,6 +97,13 @@ model = ["tb/tia_sram_model.sv"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/tia_sram_model.sv"]
 
+# Channel testbench at the channel's own ports, with the channel as built
+[[extra_bench]]
+top = "tia_channel_tb"
+files = ["tb/tia_tb_fault.sv", "tb/channel/tia_channel_tb.sv"]
+defines = ["DEFAULT_PARAMETERS"]
+plusargs = ["+case=tests/cases/intervals6 +ready=50 +seed=2"]
+
 # Sustained two-channel workload of the chip bench, as u_ch0
 [power]
 workload = "test=workload"

@@ -15,13 +15,31 @@ channel-route: channel-cts
 	  $(CHANNEL_BUILD)/cts.odb $(CHANNEL_BACKEND) flow/tia_channel/route.tcl -- \
 	  $(CHANNEL_ENV) $(OPENROAD_RUN) flow/tia_channel/route.tcl
 
+# Repair the sign-off's slew misses on the routed database
+# It reads the slow parasitics that a sign-off slack run writes for the routed partition (make channel-eco-parasitics).
+CHANNEL_ECO_SIGNOFF ?= $(CHANNEL_SCRATCH)/eco_signoff
+CHANNEL_ECO_SPEF ?= $(CHANNEL_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+.PHONY: channel-eco-parasitics channel-eco
+channel-eco-parasitics:
+	$(MAKE) --no-print-directory channel-finish CHANNEL_FINISH_FROM=route
+	-signoff run signoff/tia_channel.toml --only slack --out $(CHANNEL_ECO_SIGNOFF) -j 8 \
+	  | tee $(CHANNEL_ECO_SIGNOFF).txt
+	@test -s $(CHANNEL_ECO_SPEF) || { echo "channel-eco-parasitics: the sign-off wrote no parasitics" >&2; exit 1; }
+
+channel-eco: channel-route
+	@$(STAGE) eco $(CHANNEL_BUILD)/stamps/eco $(CHANNEL_BUILD)/logs/eco.log \
+	  $(CHANNEL_BUILD)/route.odb $(CHANNEL_ECO_SPEF) $(CHANNEL_BACKEND) flow/tia_channel/eco.tcl -- \
+	  $(CHANNEL_ENV) CHANNEL_ECO_SPEF=$(abspath $(CHANNEL_ECO_SPEF)) $(OPENROAD_RUN) flow/tia_channel/eco.tcl
+	@grep -h "^eco:" $(CHANNEL_BUILD)/logs/eco.log
+
 # The picture needs the GUI, drawn off screen
+CHANNEL_FINISH_FROM ?= route_eco
 .PHONY: channel-finish
-channel-finish: channel-route
+channel-finish: $(if $(filter route_eco,$(CHANNEL_FINISH_FROM)),channel-eco,channel-route)
 	@$(STAGE) finish $(CHANNEL_BUILD)/stamps/finish $(CHANNEL_BUILD)/logs/finish.log \
-	  $(CHANNEL_BUILD)/route.odb $(CHANNEL_COMMON) flow/tia_channel/finish.tcl -- \
-	  env QT_QPA_PLATFORM=offscreen $(CHANNEL_ENV) $(OPENROAD) -no_init -no_splash -gui -exit \
-	  -threads $(THREADS) flow/tia_channel/finish.tcl
+	  $(CHANNEL_BUILD)/$(CHANNEL_FINISH_FROM).odb $(CHANNEL_COMMON) flow/tia_channel/finish.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen $(CHANNEL_ENV) CHANNEL_FINISH_FROM=$(CHANNEL_FINISH_FROM) \
+	  $(OPENROAD) -no_init -no_splash -gui -exit -threads $(THREADS) flow/tia_channel/finish.tcl
 
 # Extract the routed partition for its views
 .PHONY: channel-extract

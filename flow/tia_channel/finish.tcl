@@ -1,7 +1,7 @@
 # tia_channel final views
 
 source $::env(TIA_ROOT)/flow/common/setup.tcl
-read_db $build/route.odb
+read_db $build/$::env(CHANNEL_FINISH_FROM).odb
 set block [ord::get_db_block]
 
 # Connect every cell to the supplies

@@ -17,12 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core grid
 # Metal1 runs the same way as Metal5 on this kit, so the rails are fed from
 # the TopMetal1 straps through stacked vias. TopMetal1 also carries the
-# supply pins that the top level joins from TopMetal2.
+# supply pins that the top level joins from TopMetal2. The Metal5 straps run
+# along the middle of a row, clear of the stacks on both of its rails; a strap
+# over a rail leaves that rail's row without a stack.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+  -offset [expr {1.5 * $row_height - $metal5_strap_width / 2}] \
+  -spacing [expr {9 * $row_height - $metal5_strap_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -offset $top_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Build the SRAM grid
 # Metal5 straps cross the upright Metal4 supply pins of each SRAM and take them

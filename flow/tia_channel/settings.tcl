@@ -42,6 +42,9 @@ set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
 set strap_pin_clearance 3.0
+set row_height 3.78
+set metal5_strap_width 0.8
+set metal5_strap_pitch 75.6
 set sram_strap_width 2.2
 set sram_strap_pitch 20.0
 set sram_strap_offset 8.0

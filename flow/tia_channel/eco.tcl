@@ -1,0 +1,126 @@
+# tia_channel ECO on the routed database
+
+# Route 4's sign-off found one SRAM data input over its slew limit after extraction (u_prefix_ram A_DIN[22],
+# 0.627 ns against 0.595 ns), on a net that a scan flop drives straight into the SRAM. Placement and global
+# routing estimated it below the limit with the 20% slew margin. This stage reads the routed database with the
+# sign-off's slow parasitics, moves the driver of every pin over its slew limit up one drive strength,
+# legalizes it with every other cell locked and routes the touched nets again.
+
+source $::env(TIA_ROOT)/flow/common/setup.tcl
+set ::clock_tree_built 1
+set spef $::env(CHANNEL_ECO_SPEF)
+if {![file readable $spef]} {
+  error "eco: no parasitics at $spef"
+}
+load_stage route.odb slow
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+read_spef $spef
+set block [ord::get_db_block]
+
+# Find the pins over their slew limit
+proc over_slew_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $slew $limit]
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unread slew line '$line'"
+    }
+  }
+  return $pins
+}
+
+# Start the incremental routing before any edit
+remove_fillers
+global_route -start_incremental
+
+# Move each driver up one drive strength
+set touched {}
+set resized {}
+set over [over_slew_limit]
+puts "eco: [llength $over] pins over their slew limit"
+foreach entry $over {
+  lassign $entry pin_name slew max_slew
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: $pin_name has no single driver"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_(\d+)$} $master -> base strength]} {
+    error "eco: no drive strength in $master"
+  }
+  set larger ""
+  foreach step {2 4 8} {
+    set candidate ${base}_[expr {$strength * $step}]
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      set larger $candidate
+      break
+    }
+  }
+  if {$larger eq ""} {
+    error "eco: no larger cell than $master for $pin_name"
+  }
+  replace_cell [get_cells -of_objects $driver] $larger
+  lappend resized $inst
+  lappend touched [sta::sta_to_db_net $net]
+  puts [format "eco: %s %.3f ns of %.3f ns, %s %s -> %s" $pin_name $slew $max_slew [$inst getName] $master $larger]
+}
+if {[llength $resized] == 0} {
+  error "eco: nothing to change"
+}
+
+# Legalize the resized cells around the locked ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+    $inst setPlacementStatus FIRM
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched $net
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+# Route the touched nets and refill
+set scratch $root/build/backend_channel
+file mkdir $scratch
+detailed_route -output_drc $scratch/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set markers 0
+if {[file exists $scratch/eco_drc.rpt]} {
+  set file [open $scratch/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "eco: $markers router markers"
+if {[check_antennas -report_file $scratch/eco_antenna.rpt]} {
+  error "eco: antenna violations after the ECO"
+}
+# Check the slews again on the sign-off parasitics of the untouched nets
+set left [over_slew_limit]
+puts "eco: [llength $left] pins over their slew limit after the ECO (touched nets estimated)"
+save_stage route_eco
