@@ -151,6 +151,7 @@ signoff: signoff-levels
 	$(MAKE) --no-print-directory own-checks handoff
 
 signoff-levels:
+	$(MAKE) --no-print-directory channel-eco-parasitics THREADS=8
 	$(MAKE) --no-print-directory channel-abstract THREADS=8
 	signoff run signoff/tia_channel.toml --out $(SIGNOFF_OUT)/tia_channel -j $(SIGNOFF_JOBS) \
 	  | tee $(SIGNOFF_OUT)/tia_channel.txt; test "$${PIPESTATUS[0]}" -eq 0
@@ -164,41 +165,3 @@ own-checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
-
-# Hand-off views
-# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC and scan chains of each level, with a
-# checksum list. Netlist and SPEF are those that the sign-off run judged.
-HANDOFF ?= build/handoff
-SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-.PHONY: chip-views handoff
-chip-views:
-	@for corner in slow typ fast; do \
-	  case $$corner in slow) spef=slow_1p08V_125C;; typ) spef=typ_1p20V_25C;; fast) spef=fast_1p32V_m40C;; esac; \
-	  $(STAGE) chip-views-$$corner $(CHIP_BUILD)/stamps/views-$$corner $(CHIP_BUILD)/logs/views-$$corner.log \
-	    $(CHIP_BUILD)/final.odb $(SIGNOFF_OUT)/tia_chip/parasitics/$$spef.spef $(CHIP_TIMED) flow/tia_chip/views.tcl -- \
-	    $(CHIP_ENV) CHIP_CORNER=$$corner CHIP_SPEF=$(abspath $(SIGNOFF_OUT))/tia_chip/parasitics/$$spef.spef \
-	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tia_chip/views.tcl || exit 1; \
-	done
-
-handoff: chip-views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tia_channel $(HANDOFF)/tia_chip
-	@set -e; \
-	copy() { test -s "$$1" || { echo "handoff: $$1 is missing" >&2; exit 1; }; cp "$$1" "$$2"; }; \
-	copy $(CHANNEL_BUILD)/final.gds $(HANDOFF)/tia_channel/tia_channel.gds; \
-	copy $(CHANNEL_BUILD)/abstract/tia_channel.lef $(HANDOFF)/tia_channel/; \
-	for corner in slow typ fast; do copy $(CHANNEL_BUILD)/abstract/tia_channel_$$corner.lib $(HANDOFF)/tia_channel/; done; \
-	copy $(SIGNOFF_OUT)/tia_channel/layout/final.v $(HANDOFF)/tia_channel/tia_channel.v; \
-	copy $(SIGNOFF_OUT)/tia_channel/layout/final.pg.v $(HANDOFF)/tia_channel/tia_channel.pg.v; \
-	for corner in $(SIGNOFF_CORNERS); do copy $(SIGNOFF_OUT)/tia_channel/parasitics/$$corner.spef $(HANDOFF)/tia_channel/tia_channel_$$corner.spef; done; \
-	copy constraints/tia_channel.sdc $(HANDOFF)/tia_channel/; \
-	copy $(CHANNEL_BUILD)/scan_chains.txt $(HANDOFF)/tia_channel/tia_channel_scan_chains.txt; \
-	copy $(CHIP_BUILD)/final.gds $(HANDOFF)/tia_chip/tia_chip.gds; \
-	copy $(CHIP_BUILD)/views/tia_chip.lef $(HANDOFF)/tia_chip/; \
-	for corner in slow typ fast; do copy $(CHIP_BUILD)/views/tia_chip_$$corner.lib $(HANDOFF)/tia_chip/; done; \
-	copy $(SIGNOFF_OUT)/tia_chip/layout/final.v $(HANDOFF)/tia_chip/tia_chip.v; \
-	copy $(SIGNOFF_OUT)/tia_chip/layout/final.pg.v $(HANDOFF)/tia_chip/tia_chip.pg.v; \
-	for corner in $(SIGNOFF_CORNERS); do copy $(SIGNOFF_OUT)/tia_chip/parasitics/$$corner.spef $(HANDOFF)/tia_chip/tia_chip_$$corner.spef; done; \
-	copy constraints/tia_chip.sdc $(HANDOFF)/tia_chip/; \
-	copy $(CHIP_BUILD)/scan_chains.txt $(HANDOFF)/tia_chip/tia_chip_scan_chains.txt; \
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"

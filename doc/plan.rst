@@ -92,11 +92,93 @@ The register stands beside the two channels' reset pins, so that the release rea
 No handshake between the shared logic and a channel can start in the first cycle after the shared logic's release: the event FIFOs are empty and the host link has not yet delivered a command.
 
 A crossing FIFO side that is reset from the other domain is reset synchronously.
-Its reset is the other domain's reset passed through a two-stage synchronizer that carries both assertion and release, and every register of that side, pointers included, clears on the synchronized reset.
+Its reset is the other domain's reset passed through a two-stage synchronizer that carries both assertion and release, and every register of that side that has a reset, pointers included, clears on the synchronized reset.
 The pointer that crosses from the other side passes three synchronizer stages, one more than the reset.
 When the other side clears its pointer asynchronously, its Gray code can jump by several bits at once, so the local side is already held in reset for at least one cycle before any such value leaves the pointer synchronizer.
 No false event or false full can then appear.
-The registers facing the local domain (``ev_valid``, ``ev_data``, the full flag) are never cleared in the middle of a cycle.
+The registers facing the local domain (``ev_valid`` and the full flag) are never cleared in the middle of a cycle, and ``ev_data``, which has no reset, changes only when an event is loaded.
+
+Data registers after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register that holds a state, a count, a pointer, a flag, a request or a setting has a reset.
+Every output holds a known value from the release of the resets on.
+Two groups of data registers are exceptions, as set out below.
+Where they are allowed an unknown value in simulation, they hold an arbitrary one in silicon.
+
+The first group has no reset.
+These registers hold data only, and each is read only while the registers beside it, which have a reset, mark it as written.
+Until its first write the content is undefined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers without a reset
+     - Marked as written by
+   * - ``rdata_q`` of the four SRAM wrappers of each channel and of ``u_result_ram``
+     - the unit that issued the read (the second table for the tree and prefix reads, ``table_valid`` for the calibration fraction, the read's valid bit for host, BIST and result buffer reads)
+   * - ``u_deserializer``: ``upper_q``, ``event_data_q``
+     - ``event_valid_q``
+   * - ``u_event_fifo0`` and ``u_event_fifo1``: ``storage_q``, ``ev_data``
+     - the write and read pointers, ``ev_valid``
+   * - ``u_host_receiver``: ``buffer_q``
+     - the write and commit pointers
+   * - ``u_packet_parser``: ``opcode_q``, ``address_q``, ``data_q``
+     - ``collecting_q`` and ``count_q``
+   * - ``u_packet_parser``: ``command_write_q``, ``command_address_q``, ``command_data_q``
+     - ``command_valid_q``
+   * - ``u_response_queue``: ``entry_q``, ``head_q``
+     - the write and read pointers, ``head_valid_q``
+   * - ``u_result_input0`` and ``u_result_input1``: ``entry_q``, ``head_q``
+     - the write and read pointers, ``head_valid``
+   * - ``u_result_reader``: ``word0_q``, ``word1_q``
+     - the word write and read pointers
+
+The second group has a reset, but each of its registers loads in every cycle from an SRAM read register, directly or through another register of the group.
+It therefore takes the content of the entry read last, which is undefined until that entry is written, and it is used only in a cycle in which its qualifier is set.
+The qualifiers follow the read schedules.
+A histogram write follows the read of an entry that the table clear has written, a window read is qualified only once n >= m(k), and the prefix reads of interval k only once n >= 3m(k) + 1, so a qualified value never comes from an entry left unwritten since the last discontinuity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register in each channel
+     - Loads from
+     - Qualifier
+   * - ``u_calibration.increment``
+     - the calibration read register, plus one
+     - histogram write (``u_event.phase`` = 5 and ``u_event.kind_histogram``)
+   * - ``u_mtie.extreme_max``, ``u_mtie.extreme_min``
+     - the tree read register, merged with a level register
+     - ``u_mtie.extreme_valid``
+   * - ``u_mtie.range_q``
+     - ``extreme_max`` - ``extreme_min``
+     - ``u_mtie.range_valid``
+   * - ``u_tdev.read_q``
+     - the prefix read register
+     - ``u_tdev.read_active`` and ``u_tdev.read_valid``
+   * - ``u_tdev.older_q``
+     - ``read_q``
+     - ``read_active``, ``read_valid`` and ``u_tdev.read_term`` = 1
+   * - ``u_tdev.triple_q``
+     - ``older_q`` and ``read_q``
+     - ``read_active``, ``read_valid`` and ``read_term`` = 2
+   * - ``u_tdev.difference_q``
+     - S(n), ``read_q`` and ``triple_q``
+     - ``u_tdev.difference_last`` and ``u_tdev.difference_valid``
+   * - ``u_tdev.square_operand``
+     - ``difference_q``
+     - ``u_tdev.square_request``
+
+A register of the second group may hold an unknown value in any cycle in which its qualifier is clear, and it must hold a known value in every cycle in which its qualifier is set.
+After ``rst_n`` its qualifier stays clear until the channel's first histogram write (``increment``), first qualified window read (``u_mtie``) or first qualified prefix read (``u_tdev``).
+Every other register, apart from the lockup latches of the scan chains, must hold a known value from the release of the resets on, in idle and in traffic.
+
+Outside the group its values are taken at three points only, each behind a qualifier.
+The clock gate of MTIE[k] opens only on a clear, which loads 0, or when ``range_valid`` is set and ``range_q`` exceeds MTIE[k].
+The squarer's operand mux takes ``square_operand`` only on ``square_request``, and the product enters TDEV_SUM[k] and TDEV_TERMS[k] only with the squarer's ``product_valid`` and a TDEV tag, which the squarer carries from ``square_request`` through registers with a reset.
+``increment`` is used only as the write data of the histogram write.
+Every other use of a register of either group lies behind the marker or qualifier beside it, so every record field and every output is known from reset on, even with SRAM entries that were never written.
 
 Capture front end
 -----------------
@@ -330,8 +412,17 @@ Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 Sizes
 -----
 
-INTERVALS is fixed after the first synthesis so that the whole design comes nearest 31,500 instances.
-The counts below are synthesized cells without buffers and ties, from the project flow (``make channel-synth``, ``make chip-synth``), with the SRAMs and pads left out of the shared logic.
+The planned size is the synthesized size of the RTL with ``INTERVALS`` at 6.
+It is 35,743 cells for tia_channel and 16,119 for the top, so the chip with its two channels holds 2 x 35,743 + 16,119 = 87,605 cells.
+The first estimates of 12,500 cells for a channel, 6,500 for the shared logic and about 31,500 in all were made before the RTL existed, and the design is 2.9, 2.5 and 2.8 times them.
+The counts are synthesized cells without buffers and ties, from the project flow on the RTL of chip route 15 (``make channel-synth``, ``make chip-synth``).
+The channel count includes its four SRAMs, and the top count leaves out the result buffer SRAM, the 74 pads and the two channels.
+
+Choice of N
+~~~~~~~~~~~
+
+``INTERVALS`` was fixed after the first synthesis so that the whole design comes nearest 31,500 instances.
+The first RTL gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -340,14 +431,10 @@ The counts below are synthesized cells without buffers and ties, from the projec
      - N = 6
      - N = 8
      - N = 10
-   * - tia_channel, first RTL
+   * - tia_channel
      - 33,250
      - 34,281
      - 36,027
-   * - tia_channel, pipelined RTL
-     - 35,743
-     - not synthesized
-     - not synthesized
    * - shared logic of tia_chip
      - 15,713
      - 15,713
@@ -357,12 +444,121 @@ The counts below are synthesized cells without buffers and ties, from the projec
      - 84,275
      - 87,767
 
-Every N gives more than the planned total, so N = 6 comes nearest, and ``INTERVALS`` is 6.
-Pipelining the long arithmetic for routed timing (TDEV difference and sums, calibration conversion, loop, statistics) later raised the channel to 35,743 cells at N = 6, within the size limit by 5%.
-The channel is 2.7 times the estimate of 12,500 and the shared logic 2.4 times that of 6,500.
-Most of the difference is in registers, each of which maps to a flip-flop with a reset pin and, where it has an enable, a multiplexer: a channel has 6,166 flip-flops at N = 6, of which the record bank holds 1,344 and the live accumulators about 1,100, and the two crossing FIFOs hold 1,536 in the shared logic.
-Both counts lie within the specification's size limits of 1.5 times 25,000 cells for tia_channel and 1.5 times 13,000 for tia_chip.
+Every N gives more than 31,500, so N = 6 comes nearest, and ``INTERVALS`` is 6.
 The shared logic was counted once with ``INTERVALS`` at 8, because the top has no part that depends on it.
+Pipelining the long arithmetic for routed timing (TDEV difference and sums, calibration conversion, loop, statistics) later raised the channel to 35,743 cells.
+The top had grown to 16,064 cells by chip route 12, and chip route 15's RTL change (the channels' reset register) brought it to 16,119.
+
+Size by unit
+~~~~~~~~~~~~
+
+The tables below divide both levels by unit, counted in the same netlists by ``make sizes``.
+The target stops with an error on an unknown cell kind or unit, and when its totals differ from the flow's cell counts.
+A register, clock gate or SRAM counts with the unit that its instance name gives.
+A gate counts with the units whose registers, SRAMs or ports it feeds, shared equally where it feeds several (1,772 gates of the channel and 341 of the top), and the shares are rounded to whole cells that keep the totals.
+Note that a synthesis that keeps the hierarchy is no guide to unit sizes.
+With the flow's settings and ``SYNTH_HIERARCHICAL=1`` the channel comes to 55,207 cells and its squarer alone to 20,995 in place of 4,371, because constants and unused result bits no longer cross the unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of tia_channel
+     - Cells
+     - Flip-flops
+   * - TDEV (``u_tdev``)
+     - 6,259
+     - 1,130
+   * - ideal-clock recovery (``u_loop``)
+     - 6,127
+     - 983
+   * - statistics (``u_statistics``)
+     - 4,893
+     - 884
+   * - squarer (``u_square``)
+     - 4,371
+     - 388
+   * - MTIE (``u_mtie``)
+     - 3,412
+     - 951
+   * - calibration (``u_calibration``)
+     - 874
+     - 125
+   * - record bank (``u_bank``)
+     - 3,794
+     - 1,296
+   * - record control (``u_control``)
+     - 1,504
+     - 359
+   * - register file (``u_registers``)
+     - 1,943
+     - 344
+   * - SRAM scheduler (``u_scheduler``)
+     - 1,438
+     - 277
+   * - event stage (``u_event``) and the one register at the channel's top
+     - 293
+     - 60
+   * - BIST (``u_bist``)
+     - 578
+     - 55
+   * - four SRAMs with their wrappers' read registers
+     - 257
+     - 236
+   * - tia_channel, synthesized
+     - 35,743
+     - 7,088
+   * - tia_channel, first estimate
+     - 12,500
+     - none given
+
+The six arithmetic units take 6,259 + 6,127 + 4,893 + 4,371 + 3,412 + 874 = 25,936 cells and 4,461 flip-flops, about twice the estimate for the whole channel.
+They work on words of 40 to 64 bits (timestamps, ideal edge and period, prefix sums, variances, TDEV sums) and are pipelined for 118 MHz.
+The record bank keeps 1,254 of the 1,344 bits of a record in flip-flops, since synthesis removes the constant bits of the header and of the padded words.
+They load through one clock gate, and most of the bank's gates form the 42-to-1 multiplexer that drains the record one 32-bit word at a time.
+The control units take 1,504 + 1,943 + 1,438 + 293 + 578 = 5,756 cells, so the channel comes to 25,936 + 3,794 + 5,756 + 257 = 35,743 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of tia_chip (channels, pads and result buffer SRAM left out)
+     - Cells
+     - Flip-flops
+   * - crossing FIFOs (``u_event_fifo0``, ``u_event_fifo1``)
+     - 4,217 + 4,199 = 8,416
+     - 1,798
+   * - capture registers, deserializer and drop-count synchronizers
+     - 403
+     - 196
+   * - host link (receiver, packet parser, command unit, response queue, transmitter)
+     - 3,696
+     - 824
+   * - result path (two result inputs, packer, reader, result buffer wrapper)
+     - 2,684
+     - 532
+   * - TAP with boundary scan, BIST control, March engine, test multiplexers at the pads
+     - 894
+     - 186
+   * - clock divider, reset synchronizers, channel reset register
+     - 26
+     - 16
+   * - tia_chip, synthesized
+     - 16,119
+     - 3,552
+   * - shared logic, first estimate
+     - 6,500
+     - none given
+
+The two crossing FIFOs alone are larger than the estimate for the whole shared logic.
+Each holds 16 entries of 48 bits in 768 flip-flops with a write enable, and a read multiplexer of 16 entries feeds its 48 ``ev_data`` registers.
+The top comes to 8,416 + 403 + 3,696 + 2,684 + 894 + 26 = 16,119 cells, and the chip to 2 x 35,743 + 16,119 = 87,605 cells with 2 x 7,088 + 3,552 = 17,728 flip-flops.
+
+Size limits
+~~~~~~~~~~~
+
+The specification's ``cells`` limits, 25,000 for tia_channel and 13,000 for tia_chip, are ceilings and not the planned size.
+Sign-off's size check allows 1.5 times them, 37,500 and 19,500 synthesized cells without buffers and ties, and both levels meet it.
+It counts 35,737 cells for the channel, because it also leaves out the four SRAMs and two delay cells, which leaves 1,763 cells (4.7%) of margin.
+It counts 16,119 for the top, 3,381 cells (17%) under its ceiling (sign-off of channel route 3 and chip route 15, and ``signoff run signoff/tia_channel.toml --only size`` on the channel netlist above).
 
 Floorplan
 ---------
@@ -371,7 +567,10 @@ The RTL is frozen from the commit that adds this section.
 A later RTL change needs a reason from a report, a review finding or a failing test, and the change names it.
 
 The core is square and its side follows from 52% utilization over the SRAMs and the standard cells of both levels.
-The channel counts with its placed cells (repair buffers and ties included), the shared logic with its synthesized cells without buffers, as ``make chip-floorplan`` prints them:
+The channel counts with its placed cells (repair buffers and ties included).
+The shared logic counts with its synthesized cells without buffers, and each flop that the scan stage replaces counts at its scan twin's area, since it is placed as that cell.
+The 125 flops on ``tck`` stay plain (Test) and keep their own area.
+``make chip-floorplan`` prints the figures:
 
 .. list-table::
    :header-rows: 1
@@ -380,28 +579,28 @@ The channel counts with its placed cells (repair buffers and ties included), the
      - Area
    * - SRAMs, 3 of 512 x 32 and 6 of 512 x 64
      - 3 x 79,720 + 6 x 150,102 = 1,139,774 um2
-   * - standard cells, shared logic
-     - 280,187 um2
+   * - standard cells, shared logic, with 3,427 flops at their scan twins' area (+49,744 um2)
+     - 329,930 um2
    * - standard cells, two channels
      - 2 x 748,072 = 1,496,144 um2
    * - total over 0.52
-     - 5,607,894 um2, a side of 2,368.1 um
+     - 5,703,555 um2, a side of 2,388.2 um
 
-The side is rounded to the nearest 30.24 um, the least common multiple of the 0.48 um site and the 3.78 um row, which gives a core of 2,358.72 um at 52.4%.
-At the freeze the flow printed 267,181 um2 for the shared logic and 746,587 um2 for a channel (52.1% on the same side); the figures above are those that ``make chip-floorplan`` printed for chip route 15.
-With 393.12 um on each side for the core ring, the pad escape, the 180 um pads, the bond pads and the seal-ring margin, the die is 3,144.96 um square.
+The side is rounded to the nearest 30.24 um, the least common multiple of the 0.48 um site and the 3.78 um row, which gives a core of 79 steps, 2,388.96 um, at 52.0%.
+Up to chip route 15 the flops counted at their plain area (280,187 um2), which gave a core of 2,358.72 um at 52.4% while the placed design, with its scan flops, stood at 53.7%.
+With 393.12 um on each side for the core ring, the pad escape, the 180 um pads, the bond pads and the seal-ring margin, the die is 3,175.20 um square (10.08 mm2).
 
 The two channel partitions take their outline from the core.
-Each is 2,208.00 x 895.86 um (4,600 sites by 237 rows).
-Across, it leaves a 45 um routing channel on each side (2,208.00 + 2 x 45 = 2,298 um).
-Upward, the two partitions, the 302.4 um south band that holds the keep-out and the result buffer, and a 200 um spine for the shared logic take 2 x 895.86 + 302.4 + 200 = 2,294.12 um.
+Each is 2,208.00 x 895.86 um (4,600 sites by 237 rows), the outline on which tia_channel is signed off.
+The partitions need at least a 45 um routing channel on each side (2,208.00 + 2 x 45 = 2,298 um) and, upward, the two partitions, the 302.4 um south band that holds the keep-out and the result buffer, and a spine of at least 200 um for the shared logic (2 x 895.86 + 302.4 + 200 = 2,294.12 um).
+On the 2,388.96 um core they leave routing channels of (2,388.96 - 2,208.00) / 2 = 90.48 um and a spine of 2,388.96 - 302.4 - 2 x 895.86 = 294.84 um.
 Inside a partition, the SRAMs (530,027 um2) and the synthesized cells (604,926 um2) start at 57.4%, and the flow stops above 62%.
 The outer SRAM row (``u_tree_ram``, ``u_prefix_ram``) lies along the north edge with its pins facing south, the inner row (``u_cal_ram``, ``u_tie_ram``) along the south edge, mirrored, and the ports lie between the inner SRAMs on Metal4, clear of the TopMetal1 straps.
 
 Nets around the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions take every routing layer of the top, so a net between the spine and the south band, or between the north pads and the spine, is routed through the 75 um channel east or west of a partition.
+The partitions take every routing layer of the top, so a net between the spine and the south band, or between the north pads and the spine, is routed through the 90 um channel east or west of a partition.
 Placement estimates such a net as a straight line across the partition, and on route 2 the resizer's buffers ended up at both edges with a single hop of about 3 mm (600 to 700 fF on one buffer, 1 to 1.6 ns) between them.
 The flow therefore puts a chain of buffers in the channel for every such net before it repairs the design, at most 450 um apart, from the driver's end of the channel to the loads' end (``flow/tia_chip/detours.tcl``).
 The nets inside a chain are dont_touch, so that timing repair cannot remove the buffers on the strength of the straight-line estimate.
@@ -424,9 +623,16 @@ On route 2 a single tree across the core had spread the core_clk registers over 
 Power grid
 ~~~~~~~~~~
 
-The TopMetal1 straps stop at the partitions, whose own TopMetal1 straps carry their supply pins, so the spine is fed along the horizontal TopMetal2 straps from the east and west ring.
-These straps are 12 um wide at a 75.6 um pitch for each net.
-With 4 um straps, route 2 had 1.92% of static drop in the spine against the 1.0% share of the top.
+Both levels feed their rows from TopMetal1 straps through stacked vias, because Metal1 and Metal5 run the same way on this kit.
+The chip's ring is TopMetal1 and TopMetal2, its TopMetal1 straps repeat every 37.8 um, and the TopMetal1 straps stop at the partitions, whose own TopMetal1 straps carry their supply pins.
+The spine is therefore fed along the horizontal TopMetal2 straps from the east and west ring.
+These straps are 20 um wide at a 75.6 um pitch for each net.
+With 4 um straps, route 2 had 1.92% of static drop in the spine against the 1.0% share of the top, and with 12 um straps route 4 had 1.11%.
+
+At both levels 0.8 um Metal5 straps of each net run along the middle of a row, VDD in the second row above the core edge and VSS nine rows higher, every 75.6 um, and join TopMetal1 where they cross it.
+A Metal5 strap over a rail blocks that rail's stacks to TopMetal1, so the straps must stay between the rails.
+Straps placed without regard to the rails left rows unconnected on the first chip grid, and a 1.6 um strap in the middle of a row still did so in the south band (chip power grid record).
+The 0.8 um straps take about 3% of the Metal5 tracks.
 
 Partition views
 ~~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ Own checks
      - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, and the record bank while it drains
    * - reset check
      - ``make xcheck-reset``
-     - four-state Icarus run of ``tia_chip``: no control output, and no register behind one, is unknown after the resets
+     - four-state Icarus run of the ``tia_chip`` RTL: no control output, and no register with a reset behind one, is unknown after the resets
    * - placement check
      - ``make check-channel``, ``make check-chip``
      - utilization, keep-out, pin sides, macro orientation, chains and lockups, routing layers
@@ -104,14 +104,14 @@ Up to chip route 13, ``flat-timing`` read the kit's standard-cell Liberty under 
    * - gate-level BIST and TAP
      - ``make gl-bist-tap``
      - the bench's ``bist``, ``bistfail`` and ``tap`` runs on the chip netlist with both channels as their final netlists (sign-off's gate-level check simulates the channel as RTL at the chip level)
-   * - gate-level reset check
+   * - gate-level four-state check
      - ``make gl-xcheck``
-     - the four-state reset check of ``make xcheck-reset`` on the final netlists
+     - the final netlists in four states: every register after an idle reset and after traffic, with the exceptions that the plan allows (Resets, Data registers after reset), the outputs at every core edge, and every bit of each channel's first two records on ``hl_out_data``
    * - shift power and combined IR
      - ``make shift-power``, ``make ir-combined``
      - scan-shift and BIST power of both levels from gate-level activity, BIST power below functional power on each supply grid (each channel, and the whole chip on the top's grid), and the IR drop of both levels added at 1.25 times the larger of functional, shift and BIST power: the sum against the 2% rail limit, each level against its share (1.0% top, 0.6% channel) scaled from the functional power to its load
 
-``gl-scan`` failed on a chain file short of one flop, on two swapped flops, and on a netlist with one scan wire cut; ``gl-bist-tap`` failed on a netlist with one SRAM data bit tied; ``gl-xcheck`` failed on a netlist with an output flop's input left open.
+``gl-scan`` failed on a chain file short of one flop, on two swapped flops, and on a netlist with one scan wire cut; ``gl-bist-tap`` failed on a netlist with one SRAM data bit tied; ``gl-xcheck`` failed on a netlist with an output flop's input left open, on a channel netlist with the reset of ``u_calibration.table_valid`` removed, on one with ``u_mtie.range_valid`` held at 1, on a missing netlist, on a renamed listed register and on a time-out.
 ``shift-power`` and ``ir-combined`` failed on a limit set too low, on removed supply pins, on disconnected pads, on a missing database, on an unreadable report line, on a solver warning, and on a shift window shorter than the chains.
 Up to route 12, ``ir-combined`` judged each level and the sum at 1.25 times the largest power against the level's share, which the specification sets at the functional workload's power, and the sum against the top's 1.0% instead of the 2% rail limit; and its pad test read only wires on the pad pin's own layer, so that it reported the west and east VSS pads, whose straps join the pads' TopMetal1 rail through TopVia2 arrays, as not reached.
 Both are corrected: the pad test now also takes a via array whose bottom layer is the pin's layer, and on route 12's database it reads all five VSS pads as joined; with the four shapes over ``u_pad_vss_0``'s pins removed, it reads that pad as not joined and the check fails.
@@ -162,22 +162,9 @@ Before these additions tia_chip stood at 665 of 674 lines and 367 of 394 branche
 Mutants
 -------
 
-``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs the bench on each.
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs the benches on each.
 Survivors get better tests; the design and the draw are not changed to remove one.
-With the tests that the first survivors called for (long interval lengths, cross reads of the 64-bit tables, saturating values, loss of lock, background table reads during traffic, calibration bit toggles, a BIST fault that only the descending elements find), the draw of the current RTL gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - All modules (bar 85%)
-     - Control logic (bar 70%)
-   * - tia_channel
-     - 27 of 30
-     - 19 of 20
-   * - tia_chip
-     - 28 of 30
-     - 17 of 20
+The first survivors called for tests of long interval lengths, cross reads of the 64-bit tables, saturating values, loss of lock, background table reads during traffic, calibration bit toggles and a BIST fault that only the descending elements find.
 
 After the channel's long arithmetic was pipelined (see the run record on pipelining), the channel's draw gave 26 of 30 and 18 of 20.
 Two of its survivors were new.
@@ -207,15 +194,97 @@ The same run passes on the unchanged RTL.
 The sums of its TDEV case were also compared once with those of the reference model fed the same events, and they agree.
 The channel's sign-off on route 2, with ``totals`` in the bench, drew 27 of 30 and 19 of 20 caught (three more in each set proved equivalent). The chip's sign-off on route 4 caught 28 of 30 mutants over all modules and 17 of 21 in control logic, where one more proved equivalent; its five survivors are among those listed below.
 
-The survivors that no test supported by the specification can reach:
+Current draws
+~~~~~~~~~~~~~
 
-* ``u_mtie.pipe_valid`` and ``u_square.valid_q`` without reset: both are fed only by registers held at 0 in reset, and a reset of five core edges flushes them.
-* ``cal_pending`` inverted: the mode is then loaded from ``CTRL[1]`` at extra null frames, where it already holds that value, except in the one cycle in which a change meets the start of a null frame, while events are held off.
-* the saturation of the mean: each step lies between the old mean and the new sample, so the 48-bit sum cannot overflow and the logic never acts.
-* ``period_load`` stuck: the extra load at event 0 is overwritten at event 1, before any use.
-* ``length_q[5]`` stuck at 1: bit 5 of the record length is 1 for every N from 6 to 10.
-* ``bist_done`` early and the March drain counter: the run ends a few cycles early or late, with the same pass bits.
-* ``control_write`` inverted: ``ev_ready`` can then be high in the cycle of ``cfg_ack``, which the chip's pins cannot observe with a defined outcome.
+The draws below were made on the current RTL with ``signoff run signoff/tia_channel.toml --only mutants -j 3`` and ``signoff run signoff/tia_chip.toml --only mutants -j 3``, each into an output folder of its own.
+At the channel level the first row is the bench as it stood and the second adds the channel testbench (below).
+The chip's draw was made before and after that change and gave the same result both times, since its bench did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Benches
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - tia_channel
+     - chip testbench
+     - 27 of 30, 3 more proved equivalent
+     - 19 of 20, 3 more proved equivalent
+   * - tia_channel
+     - chip and channel testbenches
+     - 28 of 30, 3 more proved equivalent
+     - 19 of 20, 2 more proved equivalent
+   * - tia_chip
+     - chip testbench
+     - 28 of 30
+     - 17 of 20, 1 more proved equivalent
+
+Channel testbench in the channel's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip testbench reaches the channel only through the shared logic.
+``signoff/tia_channel.toml`` therefore adds the channel testbench as an extra bench, with one run of ``tb/channel/tia_channel_tb.sv`` on the ``intervals6`` case, ``res_ready`` high in half the cycles and seed 2, which takes about 0.2 s.
+The channel is built there with its own parameters (``DEFAULT_PARAMETERS``), because a sign-off bench may not override them.
+An extra bench counts in the draw and in coverage but not at a release, where the chip testbench alone gives 27 of 30 and 18 of 20 (90% in both sets, as the sign-off notes).
+
+Two checks were added to the channel testbench for this.
+Every accepted write of ``CTRL`` that restarts lock or changes the calibration bit must find ``ev_ready`` low in the cycle of its ``cfg_ack`` (Lohja-TIA interface, Register rules).
+A new phase, ``short reset``, restarts lock while the channel is idle and sends 24 events with random fine codes.
+It then holds ``rst_n`` low across a single clock edge, 23 cycles after the last transfer, while the MTIE window reads of that sample are in flight.
+A single edge is the shortest reset that the channel can see, because the top releases ``rst_n`` synchronously (interface, tia_channel ports).
+The phase checks every word of the first record after the reset, made from five events on a straight line, and then enters and leaves calibration mode.
+
+Each mutant below was applied by hand to a copy of the RTL outside the repository, and the channel testbench (``+ready=50 +seed=2``) failed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Change in the copy
+     - What the channel testbench reported
+   * - ``u_mtie.pipe_valid`` without reset (channel)
+     - ``pipe_valid`` moved into a block of its own without reset in ``tia_mtie``
+     - short reset: word 16 of the first record (MTIE[0], m = 1) 0x0001095e, expected 0
+   * - ``control_write`` with ``state == IDLE`` inverted (chip, ``u_ch0``)
+     - ``(state != IDLE)`` in ``control_write`` of ``tia_registers``
+     - ``ev_ready`` high in the cycle of ``cfg_ack`` at the restart and at both calibration changes of the short reset phase
+   * - ``bist_done`` set early (chip, ``u_ch1``)
+     - ``bist_done`` set in the ``LEAVE`` state of ``tia_bist`` while the last SRAM still holds its BIST port
+     - bist: ``STATUS`` 0x00000040 (BIST running) in the first read after ``bist_done`` rose, expected 0
+
+The existing ``bist`` phase catches the last one, but the channel testbench had been part of no draw.
+The unchanged RTL passes the same run, the draw's own run with no mutant, and ``scripts/bench_intervals.sh`` (the ``make bench-intervals`` check, 40 of 40 at INTERVALS 6 and 10).
+The channel testbench also catches one mutant that the tool proves equivalent, the clock gate of MTIE interval 2 left shut in reset.
+That testbench starts in reset with no falling edge of ``rst_n``, so the register keeps its power-up value until its gate first opens.
+
+The two mutants from the chip's draw are caught at the channel's ports only, and the chip's draw still counts them as survivors.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+In the channel's draw:
+
+* ``cal_pending`` with ``cal_command`` inverted. The calibration mode is then loaded from ``CTRL[1]`` at every null frame, not only at the first one after a change. The two differ only when a change of ``CTRL[1]`` is acknowledged in the cycle in which a null frame starts. The design then applies it at the next null frame, up to 3N+14 cycles later, and the mutant at once. With the new value left in place, both clear or convert the table to the same result a frame apart, and the plan (Calibration) does not time the start of the clear or of the conversion. Only a change that is undone before the next null frame gives a different outcome, and the specification does not define that case (see the weakness below).
+* The saturation of the mean. Each step lies between the old mean and the new sample, because A is at least 0 and d is limited to 32 bits (plan, Statistics), so the 48-bit sum cannot overflow and the logic never acts.
+* ``period_load`` stuck at 1. The extra load comes only at event 0 of a lock (after a restart, a flagged event or a loss of lock), and event 1 loads the same registers again before the first sample reads them (plan, Ideal-clock recovery). A null frame between the two makes the next event an event 0 again.
+
+In the chip's draw:
+
+* ``length_q[5]`` of the transmitter stuck at 1. The register holds the record length L, which is 42 at N = 6 (binary 101010), and bit 5 is 1 for every N from 6 to 10 (interface, Result record).
+* ``u_ch0.u_square.valid_q`` without reset. The channel's ``rst_n`` comes from ``channel_reset_q``, which stays low for at least three core edges after any pulse on the ``rst_n`` pad (plan, Resets), and ``valid_q`` takes its request, held at 0 in reset, at the first of them. At the channel's own ports the single-edge reset flushes it as well, and a copy with this change passes the channel testbench.
+* ``u_ch1.u_bist.bist_done`` set early, which the channel testbench catches. At the pins the chip takes the same pass bits and reports done a few core cycles early. The host reads the done bit through the TAP or the host link, neither of which resolves core cycles, and the interface gives the BIST time only as about 20,600 cycles (Test access port).
+* ``u_ch0.u_registers.control_write`` with ``state == IDLE`` inverted, which the channel testbench catches. An event that waits at the channel in the cycle of the acknowledge is then taken before the discontinuity instead of after it. A write has no answer at the pins (interface, Request packets), so the host cannot place an event against the acknowledge, and the pins allow either order.
+* ``drain_q`` of the result buffer's March engine counting in every state. The drain after the last element then lasts one to four cycles instead of three, the compare of the last read still comes before done, and the run ends with the same pass bit a cycle or two early or late, which the pins do not resolve either.
+
+A probe for the ``cal_pending`` survivor found a weakness of the design.
+On a copy of the channel testbench (not committed), an event was taken and lock was restarted 7 cycles later.
+``CTRL[1]`` was then set with its acknowledge 29 to 34 cycles after the transfer and cleared 3 cycles after that.
+On the design, ``STATUS`` read 0 3,000 cycles later for five of the six timings, so the table was neither cleared nor converted, and only the set acknowledged 31 cycles after the transfer led to a conversion.
+The mutant converted for three of the six timings.
+The plan (Calibration) says that setting ``CTRL[1]`` clears the table and that clearing it converts, and the interface (Register rules) covers a clear that comes during the clear, but neither says what a set does that is undone before its clear has begun.
+Because the design converts at one timing and not at the others, neither a test that expects a conversion nor one that expects none passes on the design, so none was added until the specification settles the case.
 
 Findings
 --------
@@ -231,7 +300,9 @@ Known weaknesses
 * The catch of a scheduler mutant depends on a background calibration read being granted at one frame phase, which about 28 reads of the ``calib`` run happen to hit; the outcome is deterministic but not guaranteed by construction.
 * The timed BIST fault of ``bistfail`` relies on a window of about a thousand cycles around its arm time.
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
-* The four-state check of the final netlist (``make gl-xcheck``) fails on its register probes: in both channels ``u_tdev.scaled_q``, ``difference_q``, ``square_operand`` and ``u_mtie.extreme_min``, ``extreme_max``, ``range_q`` are unknown after reset, because they load every cycle from SRAM read registers, which have no reset, and the kit's model reads an unwritten entry as X. No control output is unknown. The RTL check does not list these registers, and the netlist check keeps them until the specification says whether such data registers may hold unknown values before their first valid record.
+* The four-state check of the final netlists (``make gl-xcheck``) probes every register of both netlists after an idle reset and again after traffic, except the scan chains' lockup latches and the two groups of data registers that the plan allows an unknown value (Resets, Data registers after reset). Registers without a reset are not probed at all, and the registers that load from an SRAM read register in every cycle are checked only at the core edges at which their qualifier is set. Each exception is named in ``tb/xcheck/probes.py``, and a name that the netlist lacks stops the check. The traffic is short: both channels are calibrated from four events each and then take twelve events each, which gives the two records per channel that are checked bit by bit on ``hl_out_data``. Qualified reads reach MTIE intervals with m(k) up to 8 and TDEV intervals with m(k) up to 2 only, and no BIST run, no reset in traffic and no host table read is simulated in four states. The RTL check (``make xcheck-reset``) runs the same bench but probes only the registers with a reset behind the control outputs. The netlist check failed on a channel netlist with the reset of ``u_calibration.table_valid`` removed (642 register bits unknown after idle) and on one with ``u_mtie.range_valid`` held at 1 (192 unknown bits in the first record of each channel).
+* ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
+* Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined by the specification, and the design then converts the calibration table at one acknowledge timing and leaves it untouched at the others (Mutants, Survivors left). No test covers the case.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.
 * The channel's timing views leave clock-gating checks out of an input's setup arc (OpenSTA's ``write_timing_model``): the path from ``rst_n`` to the record bank's clock gate asks for 3.34 ns between ``rst_n`` and the clock pin in the view's own session, and the slow view gives 3.133 ns. The chip's sign-off, which times the channel on its view, therefore cannot see a late release of the reset at those gates; flat timing of both levels can. On chip route 14 it read -0.193 ns in u_ch0 and -0.053 ns in u_ch1 there (route 13: -0.611 and -0.439 ns, of which about 0.15 ns came from views written from the nominal extraction and 0.33 ns from the kit's later Liberty revision). Route 15 gives the channels a reset register of their own beside their reset pins (plan, Resets), and its flat timing passes in every mode and corner (setup +0.129 ns, hold +0.027 ns). No view is post-processed, so a later change that lengthens the path into a channel's clock-gate enable shows only in flat timing.
 * The shared read mux of the command unit and the read mux of ``u_event_fifo1`` were placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Route 13 keeps each such cone on one side (``settle_cones``), and both read paths meet; wider uses of the rule, and moving whole modules into the spine, left global routing with overflow in the strip above the result buffer (route 13 record).

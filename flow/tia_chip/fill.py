@@ -281,7 +281,10 @@ for name, layer, sizes, space, distance in METALS:
             break
         if attempt == 2:
             raise SystemExit(f"fill: {name} filler breaks the filler rules")
-        bad = (narrow.polygons() + close.polygons()).sized(1) + off_grid.sized(1)
+        # Where two pieces touch at a corner the marker has no area, and route 16's two Metal2 markers of that kind
+        # survived the pass, so each marker counts by its box.
+        bad = pya.Region([pair.bbox().enlarged(2, 2) for pair in narrow.each()])
+        bad += pya.Region([pair.bbox().enlarged(2, 2) for pair in close.each()]) + off_grid.sized(1)
         pieces = pya.Region(top.shapes(filler))
         dropped = pieces.interacting(bad)
         top.shapes(filler).clear()

@@ -85,6 +85,11 @@ set keepouts [lmap blockage [$block getBlockages] {
 if {[llength $keepouts] != 1} {
     error "finish: [llength $keepouts] hard placement blockages, where the keep-out is the only one"
 }
+# KLayout leaves with status 0 when the script stops, so the written file is the only sign of success.
+file delete -force $build/final.gds
 exec klayout -n sg13g2 -zz -r $::env(CHIP_FLOW)/fill.py -rd input=$scratch/final_sealed.gds \
     -rd output=$build/final.gds -rd margin=45 -rd keepout=[lindex $keepouts 0] >@ stdout 2>@ stderr
+if {![file exists $build/final.gds]} {
+    error "fill wrote no $build/final.gds"
+}
 puts "saved $build/final.gds"

@@ -38,12 +38,36 @@ proc lef_area {path} {
 set sram32_area [lef_area $sram_views/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
 set sram64_area [lef_area $sram_views/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
 set sram_area [expr {3 * $sram32_area + 6 * $sram64_area}]
+proc master_area {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Count each flop that the scan stage replaces at its scan twin's area
+# The flops on tck stay plain (scan stage), so they keep their own area.
+set tap_flops {}
+foreach cell [all_registers -clock tck -edge_triggered] {
+    dict set tap_flops [sta::sta_to_db_inst $cell] 1
+}
 set top_cell_area 0.0
+set scan_flops 0
+set scan_growth 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore]} {
-        set top_cell_area [expr {$top_cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {![$master isCore]} {
+        continue
     }
+    set area [master_area $master]
+    if {[dict exists $scan_twin [$master getName]] && ![dict exists $tap_flops $inst]} {
+        set twin_area [master_area [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]]
+        set scan_growth [expr {$scan_growth + $twin_area - $area}]
+        set area $twin_area
+        incr scan_flops
+    }
+    set top_cell_area [expr {$top_cell_area + $area}]
+}
+puts [format "core: %d top flops counted at their scan twins' area, +%.0f um2" $scan_flops $scan_growth]
+if {$scan_flops == 0} {
+    error "no top flop has a scan twin"
 }
 set channel_cell_area [string trim [read [set channel [open $::env(CHANNEL_AREA_FILE)]]]]
 close $channel

@@ -88,7 +88,10 @@ foreach {y0 y1} [list $south_y [expr {$south_y + $channel_height}] $north_y [exp
 }
 
 # Cut the rows under the macros and the keep-out
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10.0
+# The rows take a halo of one row above and below each macro. The core's TopMetal1 straps stop about 5 um short of
+# a partition, so the rail of the row next to it had no stack across the partition's width: route 16's sign-off
+# read 1.76% on VDD along the south band's top rail under u_ch1, and at most 0.66% anywhere else.
+cut_rows -halo_width_x 2.0 -halo_width_y 4.0 -row_min_width 10.0
 # cut_rows leaves blockages alone, so the rows under the keep-out are shortened here.
 foreach row [$block getRows] {
     set box [$row getBBox]

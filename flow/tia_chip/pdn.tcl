@@ -20,16 +20,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core ring and grid
 # The ring takes the pad ring's supply rails, and TopMetal1 and TopMetal2 carry the current from it to the rows.
 # TopMetal1 repeats every 37.8 um so that both nets reach the rows in the 60 to 72 um channels beside the partitions.
-# Metal5 straps stay over the result buffer, because across the core they blocked the stacked vias from the rows
-# to TopMetal1 and pdngen left rows unconnected in the east channel (PDN-0179). The TopMetal2 straps are 20 um wide,
+# The Metal5 straps run along the middle of a row, VDD in the second row and VSS nine rows higher, every 75.6 um.
+# Straps that covered a rail blocked the stacked vias from the rows to TopMetal1 and left rows unconnected
+# (PDN-0179, with the straps on the other net's rails in the side channels and on their own net's rails in the
+# south band). In the middle of a row a 1.6 um strap still left the south band's rows beside it unconnected, and
+# a 0.8 um strap clears the stacks on both of its rails. The TopMetal2 straps are 20 um wide,
 # because the TopMetal1 straps stop at the partitions and the spine is fed along them from the east and west ring:
 # with 12 um straps, route 4 dropped 1.11% in the middle of the spine once the channels' own power was counted.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -offset 0 -followpins -extend_to_core_ring
+set metal5_width 0.8
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch 75.6 -offset [expr {1.5 * $row_height - $metal5_width / 2}] \
+    -spacing [expr {9 * $row_height - $metal5_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 37.8 -offset 6.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 17.8 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the result buffer

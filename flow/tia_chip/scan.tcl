@@ -5,14 +5,6 @@ open_stage macros slow
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Pair each flop with its scan twin
-set scan_twin {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
-
 # Keep the TAP off the chains
 # IEEE 1149.1 needs the TAP to work in test mode, so its flops on tck stay plain.
 set tap_names {}

@@ -11,6 +11,13 @@ set max_routing_layer Metal5
 # Scan
 set scan_chains 8
 set scan_enable scan_en
+# Pair each flop with its scan twin
+set scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
 set lockup_master sg13g2_dllrq_1
 set scan_exclude {}
 set sync_first_stage {*stage1_q*}

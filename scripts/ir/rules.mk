@@ -27,3 +27,8 @@ shift-power:
 .PHONY: ir-combined
 ir-combined:
 	@$(IR_ENV) scripts/ir/ir_combined.sh
+
+# IR drop of the placed chip's grid, before routing, at the loads of the last sign-off
+.PHONY: chip-placed-ir
+chip-placed-ir:
+	@env CHIP_BUILD=$(CHIP_BUILD) CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT) IR_BUILD=$(IR_BUILD) scripts/ir/placed_ir.sh
