@@ -634,6 +634,10 @@ A Metal5 strap over a rail blocks that rail's stacks to TopMetal1, so the straps
 Straps placed without regard to the rails left rows unconnected on the first chip grid, and a 1.6 um strap in the middle of a row still did so in the south band (chip power grid record).
 The 0.8 um straps take about 3% of the Metal5 tracks.
 
+The chip's TopMetal1 straps stop about 5 um short of a partition, so the rail of a row next to a partition edge has no stack across the partition's width.
+The rows therefore keep a halo of one row above and below each macro.
+On chip route 16, without it, the south band's top rail under u_ch1 dropped 1.76% on VDD, while no other node dropped more than 0.66%.
+
 Partition views
 ~~~~~~~~~~~~~~~
 

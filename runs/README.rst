@@ -228,7 +228,27 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
      - core 2358.72 um at 52.4%, die 3144.96 um
      - tia_chip_route15.rst
+   * - tia_chip
+     - route 16 (core 2,388.96 um with scan flops counted, Metal5 straps between the rails)
+     - ECO, filled and sealed GDS; full sign-off stopped after IR failed (1.76% on VDD on one unfed rail under u_ch1)
+     - met after the ECO (slack 78 of 78)
+     - 0
+     - met
+     - 0
+     - 0 router markers, LVS clean; DRC not finished
+     - core 2388.96 um at 52.0%, die 3175.20 um
+     - tia_chip_route16.rst
+   * - tia_chip
+     - route 17 (a one-row halo at the macros)
+     - ECO, filled and sealed GDS; SIGNOFF FAIL on slack (two items), routing tool row open; flat timing finds the same two misses
+     - -0.027 func and bist (scan hop into ``hl_out_data_q[1]``), +0.003 capture
+     - -0.027
+     - -0.049 slow in capture (``hl_out_ready``), +0.042 fast
+     - 0
+     - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
+     - core 2388.96 um at 52.0% (52.3% placed), die 3175.20 um
+     - tia_chip_route17.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 15).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 17).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
