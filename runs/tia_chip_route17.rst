@@ -63,17 +63,20 @@ with ``--record``, took 47 minutes, DRC the most of it::
 
 The setup miss (func and bist) is the scan hop from a lockup latch on hl_gclk through a chain of four buffers
 (``wire5601``, ``detour_1299`` to ``detour_1301``, already ``sg13g2_buf_8`` and ``sg13g2_buf_16``) into
-``u_transmitter``'s ``hl_out_data_q[1]`` on hl_ogclk; the latch's own output takes 0.483 ns into 27.5 fF. The ECO's
-func session read this path above its 0.1 ns margin, and the routes of the touched nets took it below 0. The hold
+``u_transmitter``'s ``hl_out_data_q[1]`` on hl_ogclk; the latch's own output takes 0.483 ns into 27.5 fF. Before the ECO
+the same path read +0.027 ns, inside the func session's 0.1 ns margin, but the session sized nothing on it; after the
+ECO the lockup latch's hl_gclk edge arrives 0.058 ns later (9.163 against 9.105 ns), while the data path and the
+capture clock are unchanged. ``wire5601`` (``sg13g2_buf_8`` into 126 fF, 0.238 ns) is the one driver on the path
+with a larger size left. The hold
 miss is at the slow corner in capture mode, on ``hl_out_ready`` into four of ``u_transmitter``'s ``stalled_q``
 registers on the south zone of the hl_gclk tree (clock at 4.38 ns, data at 4.14 ns). The ECO looks for capture-mode
 hold only at the fast corner, where these paths meet (+0.042 ns is the fast corner's worst); the capture session's
 sizes on ``u_transmitter`` sped the path up. Flat timing of both final netlists finds the same two misses and
 nothing else (``make flat-timing``: 3 findings in 12 sessions).
 
-Planned fix, not run: the ECO's func session also sizes the lockup latch's load chain and upsizes drivers on
-paths within a larger margin after the reroute, and its hold session also reads the slow corner's capture-mode hold
-on the link inputs and puts a delay cell before each such register.
+Planned fix, not run: find why the func session's sizing leaves ``wire5601`` as it is and why the ECO moves the
+latch's clock edge, judge func setup again after the hold session's delay cells, and let the hold session also read
+the slow corner's capture-mode hold on the link inputs and put a delay cell before each such register.
 
 Everything else passed:
 
