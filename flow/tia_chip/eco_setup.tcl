@@ -48,6 +48,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set master [[$inst getMaster] getName]
     if {[dict get $before $name] ne $master} {
+        if {[eco_drives_clock $inst]} {
+            error "eco: $name drives a clock net and was resized ([dict get $before $name] -> $master)"
+        }
         lappend sizes "$name $master"
         puts "eco: $name [dict get $before $name] -> $master"
     }
