@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-THREADS ?= 4
+# The build's pinned thread count: every stage's stamp holds its command, so a stage run with another count is
+# built again, and its result can differ. CI pins its own (scripts/ci.sh).
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
@@ -141,24 +143,50 @@ ci:
 -include flow/tia_channel/backend.mk
 
 # Sign-off of both levels
-# Each level is rebuilt as far as its inputs changed, judged by the sign-off command in its own folder, the channel
-# first, since the chip's level check reads the channel's report. The project's own checks follow.
+# Each level is rebuilt as far as its inputs changed and judged by the sign-off command in its own folder. The
+# channel comes first, since the chip is built on its views, and its sign-off runs beside the chip's build; the
+# chip's sign-off starts once the channel's has ended, since its level check reads the channel's report. The
+# own checks that read only the final netlists (OWN_CHECKS_EARLY) run beside the chip's sign-off, the others after
+# it. Each lane's exit status is kept, and the target fails if any lane failed. Thread counts are pinned: THREADS
+# for the build, SIGNOFF_JOBS for each sign-off run.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS ?= check-channel check-chip check-bist-clock check-chains flat-timing gl shift-power ir-combined
-.PHONY: signoff signoff-levels own-checks
-signoff: signoff-levels
-	$(MAKE) --no-print-directory own-checks handoff
+OWN_CHECKS_EARLY ?= gl shift-power
+OWN_CHECKS_LATE ?= check-channel check-chip check-chip-routing check-bist-clock check-chains flat-timing ir-combined
+OWN_CHECKS ?= $(OWN_CHECKS_EARLY) $(OWN_CHECKS_LATE)
+.PHONY: signoff signoff-levels signoff-channel signoff-chip-build signoff-chip own-checks
+signoff:
+	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_LATE)"
+	$(MAKE) --no-print-directory handoff
 
 signoff-levels:
-	$(MAKE) --no-print-directory channel-eco-parasitics THREADS=8
-	$(MAKE) --no-print-directory channel-abstract THREADS=8
-	signoff run signoff/tia_channel.toml --out $(SIGNOFF_OUT)/tia_channel -j $(SIGNOFF_JOBS) \
-	  | tee $(SIGNOFF_OUT)/tia_channel.txt; test "$${PIPESTATUS[0]}" -eq 0
-	$(MAKE) --no-print-directory chip-eco-parasitics THREADS=8
-	$(MAKE) --no-print-directory chip-finish THREADS=8 CHIP_FINISH_FROM=route_eco
-	signoff run signoff/tia_chip.toml --out $(SIGNOFF_OUT)/tia_chip -j $(SIGNOFF_JOBS) \
-	  | tee $(SIGNOFF_OUT)/tia_chip.txt; test "$${PIPESTATUS[0]}" -eq 0
+	$(MAKE) --no-print-directory channel-eco-parasitics
+	$(MAKE) --no-print-directory channel-abstract
+	@mkdir -p $(SIGNOFF_OUT); \
+	  $(MAKE) --no-print-directory signoff-channel > $(SIGNOFF_OUT)/lane_channel.log 2>&1 & channel=$$!; \
+	  $(MAKE) --no-print-directory signoff-chip-build; build=$$?; \
+	  wait $$channel; channel=$$?; cat $(SIGNOFF_OUT)/lane_channel.log; \
+	  echo "signoff: channel sign-off lane exit $$channel, chip build lane exit $$build"; \
+	  test $$channel -eq 0 && test $$build -eq 0
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_EARLY)" > $(SIGNOFF_OUT)/lane_own_early.log 2>&1 & \
+	  early=$$!; \
+	  $(MAKE) --no-print-directory signoff-chip; chip=$$?; \
+	  wait $$early; early=$$?; cat $(SIGNOFF_OUT)/lane_own_early.log; \
+	  echo "signoff: chip sign-off lane exit $$chip, early own checks lane exit $$early"; \
+	  test $$chip -eq 0 && test $$early -eq 0
+
+signoff-channel:
+	set -o pipefail; signoff run signoff/tia_channel.toml --out $(SIGNOFF_OUT)/tia_channel -j $(SIGNOFF_JOBS) \
+	  | tee $(SIGNOFF_OUT)/tia_channel.txt
+
+signoff-chip-build:
+	$(MAKE) --no-print-directory chip-eco-parasitics
+	$(MAKE) --no-print-directory chip-finish CHIP_FINISH_FROM=route_eco
+
+signoff-chip:
+	set -o pipefail; signoff run signoff/tia_chip.toml --out $(SIGNOFF_OUT)/tia_chip -j $(SIGNOFF_JOBS) \
+	  | tee $(SIGNOFF_OUT)/tia_chip.txt
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -73,6 +73,9 @@ Own checks
    * - flat timing
      - ``make flat-timing``
      - the chip flat, both final netlists with the chip SPEF and each channel copy's SPEF, every mode at the slow, typical and fast corners (sign-off times the chip on the channel's Liberty view only); it also reports the core_clk arrival at the top's registers, the channels' registers and the SRAM clock pins
+   * - routing layers of the routed chip
+     - ``make check-chip-routing``
+     - on the chip's final database, every wire and via of every net that is not a supply on Metal5 or below, and each of the 48 signal pins the bond terminal of its pad; it stands in for the sign-off's routing item that counts the bond terminals (README, Tools)
    * - SRAM BIST clock
      - ``make check-bist-clock``
      - at all nine SRAMs of the final databases, ``A_BIST_CLK`` on the ``A_CLK`` net and ``A_DLY`` tied high (design review R9)
@@ -87,6 +90,7 @@ Each of these was seen to fail on a bad input: a flipped expected word, an RTL c
 The later checks were seen to fail as follows.
 ``flat-timing`` stopped on a channel SPEF with one net removed (six unannotated nets instead of four), on a channel netlist with one flop's clock wire cut (two unclocked pins), on an SDC with a misspelt pin (two constraint messages), on a missing SPEF, and on a result line with one extra word.
 ``check-chains`` failed on a netlist with a scan wire cut, on a chain file without one lockup line, and on a missing chain file.
+``check-chip-routing`` failed on chip route 18's final database with one net of a single TopMetal1 segment added ("1 of 27684 routed signal nets above Metal5") and on a missing database; it passes on route 18 itself (27,683 routed signal nets, 48 pins on bond terminals).
 ``check-bist-clock`` failed on a database in which one SRAM's ``A_BIST_CLK`` was moved to a net of its own and another's ``A_DLY`` was tied low.
 The view annotation check stopped on a SPEF with one net removed.
 The chip ECO (``make chip-eco``) stops in the same way: fed route 14's slow parasitics with the net of ``wire3542`` removed, its first session stopped with "nets without parasitics: wire3542/X".

@@ -68,8 +68,3 @@ channel-tree-timing: channel-cts
 	    grep -h "^summary" $(CHANNEL_SCRATCH)/timing-$$stage/reports/timing-$$mode.txt; \
 	  done; \
 	done
-
-# Full sign-off of the routed partition
-.PHONY: signoff-channel
-signoff-channel: channel-finish
-	signoff run signoff/tia_channel.toml --out $(CHANNEL_SCRATCH)/so_full -j 8

@@ -3,7 +3,7 @@
 CHIP_SCRATCH ?= build/backend_chip
 CHIP_RUN = $(CHIP_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: chip-cts chip-cts-repair chip-route-global chip-route chip-finish chip-final-image chip-tree-timing signoff-chip
+.PHONY: chip-cts chip-cts-repair chip-route-global chip-route chip-finish chip-final-image chip-tree-timing
 
 # Build the clock trees
 chip-cts: chip-place
@@ -91,7 +91,9 @@ chip-finish: $(if $(filter route_eco,$(CHIP_FINISH_FROM)),chip-eco,chip-route)
 	@grep -h "^finish:\|^fill:" $(CHIP_BUILD)/logs/finish.log
 
 # Draw the routed chip, off screen
-chip-final-image: chip-finish
+# It draws the final database as it stands and builds nothing: as a prerequisite, chip-finish would rebuild the
+# database from route.odb (its default CHIP_FINISH_FROM) over the one that the ECO gave.
+chip-final-image:
 	@$(STAGE) chip-final-image $(CHIP_BUILD)/stamps/final_image $(CHIP_BUILD)/logs/final_image.log \
 	  $(CHIP_BUILD)/final.odb flow/tia_chip/final_image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen $(CHIP_ENV) $(OPENROAD) -no_init -no_splash -gui -exit flow/tia_chip/final_image.tcl
@@ -110,7 +112,3 @@ chip-tree-timing:
 	      $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tia_chip/tree_timing.tcl || exit 1; \
 	  cat $(CHIP_BUILD)/reports/$(CHIP_TREE_STAGE)_$${mode}_$$corner.txt; \
 	done
-
-# Full sign-off of the routed chip
-signoff-chip: chip-finish
-	signoff run signoff/tia_chip.toml --out $(CHIP_SCRATCH)/so_full -j 8

@@ -131,6 +131,14 @@ check-chip: chip-place
 	  TIA_SETTINGS=$(CURDIR)/flow/tia_chip/settings.tcl TIA_CHECK_ARGS="$(CHECK_ARGS)" \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_placed.tcl
 
+# Hold the routed chip's signal routing to Metal5
+# It reads the final database as it stands and builds nothing (CHECK_ROUTING_DB names another database).
+CHECK_ROUTING_DB ?= $(CHIP_BUILD)/final.odb
+.PHONY: check-chip-routing
+check-chip-routing:
+	@test -f scripts/check_routing.tcl || { echo "check-chip-routing: scripts/check_routing.tcl is missing" >&2; exit 1; }
+	$(CHIP_ENV) TIA_DB=$(abspath $(CHECK_ROUTING_DB)) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_routing.tcl
+
 clean-chip:
 	rm -rf $(CHIP_BUILD)
 
