@@ -124,7 +124,7 @@ Without the functional power figures, the corrected judgement stops and fails.
 
 On chip route 2, ``make gl-scan`` passes 58 of 58 checks: the eight channel chains shift in 886 cycles and the eight chip chains in 2,173 or 2,174, with no unknown bit in the four-state run, and every chain's order matches its chain file.
 ``make check-chains`` and ``make check-bist-clock`` pass on the final netlists and databases.
-``make flat-timing`` failed on chip routes 2, 4, 5, 12, 13 and 14 (tables in their records) and passes on route 15 (its record). On routes 5 and 12 to 15, ``make gl-scan`` again passes 58 of 58 checks (routes 12 to 15: chip chains of 2,200 or 2,201 flops; routes 13 to 15 with lockup latches at the link clocks), and on routes 12 to 15 ``make gl-bist-tap`` passes 5 of 5.
+``make flat-timing`` failed on chip routes 2, 4, 5, 12, 13, 14 and 17 (tables in their records) and passes on routes 15 and 18 (their records). On routes 5 and 12 to 15, ``make gl-scan`` again passes 58 of 58 checks (routes 12 to 15: chip chains of 2,200 or 2,201 flops; routes 13 to 15 with lockup latches at the link clocks), and on routes 12 to 15 ``make gl-bist-tap`` passes 5 of 5; on route 18, ``make gl`` passes ``gl-scan`` 58 of 58, ``gl-bist-tap`` 5 of 5 and ``gl-xcheck`` 11 of 11.
 
 Coverage
 --------

@@ -248,7 +248,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
      - core 2388.96 um at 52.0% (52.3% placed), die 3175.20 um
      - tia_chip_route17.rst
+   * - tia_chip
+     - route 18 (route 17's layout; the ECO sizes no clock-tree cell)
+     - ECO, filled and sealed GDS; SIGNOFF OPEN, 29 passed, only the routing tool row open; own checks pass
+     - +0.031 func and bist (scan hop into ``hl_out_data_q[1]``), +0.095 capture
+     - 0
+     - +0.047 slow in capture (``hl_out_ready``), +0.071 fast
+     - 0
+     - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
+     - core 2388.96 um at 52.0% (52.3% placed), die 3175.20 um
+     - tia_chip_route18.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 17).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 18).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

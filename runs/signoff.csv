@@ -17,17 +17,17 @@ tia_channel,wire_length_um,2.91992e+06
 tia_chip,bench_bist_cycles,20693
 tia_chip,bench_edge_cycles,22
 tia_chip,bench_intervals,6
-tia_chip,cell_area_um2,493319
+tia_chip,cell_area_um2,492648
 tia_chip,core_area_um2,5.70713e+06
 tia_chip,die_area_um2,1.00819e+07
 tia_chip,edge_cycle_margin,0
 tia_chip,excepted_endpoints,5941
 tia_chip,exceptions,28
-tia_chip,hold_slack_ns,-0.049249
+tia_chip,hold_slack_ns,0.04705
 tia_chip,max_delays_ns,238.898
 tia_chip,period_ns,8.4745
-tia_chip,power_mw,142.83
-tia_chip,setup_slack_ns,-0.026525
+tia_chip,power_mw,142.793
+tia_chip,setup_slack_ns,0.03104
 tia_chip,synth_cells,17741
 tia_chip,timed_endpoints,33082
-tia_chip,wire_length_um,2.21651e+06
+tia_chip,wire_length_um,2.216e+06
