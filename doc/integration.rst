@@ -526,6 +526,8 @@ Building the package again
 --------------------------
 
 ``make signoff`` rebuilds both levels to their final databases and runs the sign-off of each and the project's own checks, and ends with ``make handoff`` once those checks pass.
+It runs the channel's sign-off beside the chip's build and the gate-level checks beside the chip's sign-off, with 8 build threads and 8 sign-off jobs (``THREADS``, ``SIGNOFF_JOBS``).
+A release is built by ``scripts/release.sh`` from a checkout without local changes and an empty ``build/``: it runs ``make signoff`` and then ``signoff run --release`` at each level, and writes the times and verdicts to ``build/release/summary.txt``.
 When one of the checks fails, ``make signoff`` stops before the package, and you run ``make handoff`` by hand after reading the failure.
 ``make handoff`` alone takes the databases, sign-off runs and logs as they stand, and refuses a package whose parts disagree.
 It runs about 16 OpenSTA sessions for the constraint files, one per mode, level and step, with ``THREADS`` threads each.
