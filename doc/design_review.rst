@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+The plan was reviewed before design work, against the requirements and the plan alone.
 Each finding below is a case that fails on the plan as first written, with the fix now in the plan and the test or run that shows it.
 A second reading of the plan against the requirements gave the cases S1 to S6.
 The last column names the covering test and says what it showed on the design, or that it has not run yet.
+The bench runs that it names are runs of the sign-off's bench check, which passed all 17 on the final layout, chip route 18; the channel bench (``make bench-intervals``) passed on the same RTL in the CI run of commit be5b996.
 
 .. list-table::
    :header-rows: 1
