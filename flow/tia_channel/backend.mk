@@ -28,7 +28,7 @@ channel-eco-parasitics:
 
 channel-eco: channel-route
 	@$(STAGE) eco $(CHANNEL_BUILD)/stamps/eco $(CHANNEL_BUILD)/logs/eco.log \
-	  $(CHANNEL_BUILD)/route.odb $(CHANNEL_ECO_SPEF) $(CHANNEL_BACKEND) flow/tia_channel/eco.tcl -- \
+	  $(CHANNEL_BUILD)/route.odb $(CHANNEL_ECO_SPEF) $(CHANNEL_BACKEND) flow/common/eco_sizing.tcl flow/tia_channel/eco.tcl -- \
 	  $(CHANNEL_ENV) CHANNEL_ECO_SPEF=$(abspath $(CHANNEL_ECO_SPEF)) $(OPENROAD_RUN) flow/tia_channel/eco.tcl
 	@grep -h "^eco:" $(CHANNEL_BUILD)/logs/eco.log
 

@@ -4,7 +4,8 @@
 # 0.627 ns against 0.595 ns), on a net that a scan flop drives straight into the SRAM. Placement and global
 # routing estimated it below the limit with the 20% slew margin. This stage reads the routed database with the
 # sign-off's slow parasitics, moves the driver of every pin over its slew limit up one drive strength,
-# legalizes it with every other cell locked and routes the touched nets again.
+# legalizes it with every other cell locked and routes the touched nets again. It then sizes up the gates of each
+# path below a setup margin of 0.1 ns at the slow corner (below).
 
 source $::env(TIA_ROOT)/flow/common/setup.tcl
 set ::clock_tree_built 1
@@ -71,6 +72,40 @@ foreach entry $over {
   lappend touched [sta::sta_to_db_net $net]
   puts [format "eco: %s %.3f ns of %.3f ns, %s %s -> %s" $pin_name $slew $max_slew [$inst getName] $master $larger]
 }
+
+# Size up the gates of the paths below the setup margin
+# The release run's channel, routed from the same netlist in another checkout, came out with the router's choices
+# changed (the tree builder ordered some supply pins otherwise), and rst_n into the record bank's clock gate read
+# -0.009 ns at the sign-off where route 4 read +0.007 ns. That path runs through a tree of sg13g2_buf_1 with 0.3 to
+# 0.4 ns slews. The margin covers the change of each resized gate's wires when they are routed again, and of the
+# router's choices between checkouts.
+source $::env(TIA_ROOT)/flow/common/eco_sizing.tcl
+set setup_margin 0.1
+set before_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set steps [eco_size_worst_paths $setup_margin 200]
+set after_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco: the setup sizing added $name, where only sizes may change"
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] ne $master} {
+    if {[eco_drives_clock $inst]} {
+      error "eco: $name drives a clock net and was resized ([dict get $masters $name] -> $master)"
+    }
+    if {[lsearch -exact $resized $inst] < 0} {
+      lappend resized $inst
+    }
+    puts "eco: $name [dict get $masters $name] -> $master for setup"
+  }
+}
+puts [format "eco: setup at the slow corner %.3f -> %.3f ns, %d sizing steps" $before_slack $after_slack $steps]
+
 if {[llength $resized] == 0} {
   error "eco: nothing to change"
 }

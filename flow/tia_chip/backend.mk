@@ -65,18 +65,18 @@ chip-eco-parasitics:
 
 chip-eco: chip-route
 	@$(STAGE) chip-eco-setup-func $(CHIP_BUILD)/stamps/eco_setup_func $(CHIP_BUILD)/logs/eco_setup_func.log \
-	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SLOW_SPEF) $(CHIP_TIMED) flow/tia_chip/eco_common.tcl \
+	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SLOW_SPEF) $(CHIP_TIMED) flow/tia_chip/eco_common.tcl flow/common/eco_sizing.tcl \
 	  flow/tia_chip/eco_setup.tcl -- \
 	  $(CHIP_ECO_ENV) CHIP_MODE=func CHIP_ECO_SIZES= $(CHIP_RUN) flow/tia_chip/eco_setup.tcl
 	@$(STAGE) chip-eco-setup-capture $(CHIP_BUILD)/stamps/eco_setup_capture \
 	  $(CHIP_BUILD)/logs/eco_setup_capture.log \
 	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SLOW_SPEF) $(CHIP_BUILD)/eco_sizes_func.txt $(CHIP_TIMED) \
-	  flow/tia_chip/eco_common.tcl flow/tia_chip/eco_setup.tcl -- \
+	  flow/tia_chip/eco_common.tcl flow/common/eco_sizing.tcl flow/tia_chip/eco_setup.tcl -- \
 	  $(CHIP_ECO_ENV) CHIP_MODE=capture CHIP_ECO_SIZES=$(abspath $(CHIP_BUILD))/eco_sizes_func.txt \
 	  $(CHIP_RUN) flow/tia_chip/eco_setup.tcl
 	@$(STAGE) chip-eco-route $(CHIP_BUILD)/stamps/route_eco $(CHIP_BUILD)/logs/route_eco.log \
 	  $(CHIP_BUILD)/route.odb $(CHIP_ECO_SPEF) $(CHIP_BUILD)/eco_sizes_func.txt $(CHIP_BUILD)/eco_sizes_capture.txt \
-	  $(CHIP_TIMED) flow/tia_chip/eco_common.tcl flow/tia_chip/eco_route.tcl -- \
+	  $(CHIP_TIMED) flow/tia_chip/eco_common.tcl flow/common/eco_sizing.tcl flow/tia_chip/eco_route.tcl -- \
 	  $(CHIP_ECO_ENV) "CHIP_ECO_SIZES=$(abspath $(CHIP_BUILD))/eco_sizes_func.txt $(abspath $(CHIP_BUILD))/eco_sizes_capture.txt" \
 	  $(CHIP_RUN) flow/tia_chip/eco_route.tcl
 	@grep -h "^eco: .*setup at\|^eco: round\|^eco: [0-9]\|^eco: capture-mode\|^eco: [0-9]* router" \

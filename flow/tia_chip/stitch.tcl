@@ -193,7 +193,11 @@ proc scan_output {inst} {
 
 # Add a lockup latch after a flop
 # The latch is open while the flop's clock is low, so the next flop, on any clock, takes the bit half a cycle later.
-proc add_lockup {chain index flop} {
+# It starts at the location of the element that it feeds (place_at): its output has only that half cycle, less the
+# skew between the two clocks, while its input has nearly a whole cycle. Routes 17 and 18 placed it at the flop
+# before it, and the hop from scan_lockup_6_1 across to u_transmitter's hl_out_data_q[1] kept +0.03 ns at the
+# slow corner after every sizing.
+proc add_lockup {chain index flop {place_at ""}} {
     global block latch_master tie_master
     set name "scan_lockup_${chain}_${index}"
     set latch [odb::dbInst_create $block $latch_master $name]
@@ -205,7 +209,10 @@ proc add_lockup {chain index flop} {
     [$latch findITerm D] connect [scan_output $flop]
     [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
     [$latch findITerm Q] connect $output
-    lassign [$flop getLocation] x y
+    if {$place_at eq ""} {
+        set place_at $flop
+    }
+    lassign [$place_at getLocation] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     $tie setLocation $x $y
@@ -336,7 +343,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set lines {}
     foreach flop $segment {
         if {$previous ne "" && [clock_source [$previous findITerm CLK]] ne [clock_source [$flop findITerm CLK]]} {
-            set latch [add_lockup $chain $latches $previous]
+            set latch [add_lockup $chain $latches $previous $flop]
             lappend lines "lockup [$latch getName] [clock_label $previous]"
             incr latches
             set feed [[$latch findITerm Q] getNet]

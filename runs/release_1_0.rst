@@ -1,0 +1,58 @@
+Release 1.0
+===========
+
+A release run is ``scripts/release.sh`` on a fresh clone of the release commit with an empty ``build/``: ``make
+signoff`` rebuilds both levels to GDS, ECOs included, signs each off, runs the own checks and writes the hand-off
+package, and ``signoff run --release`` follows at each level.
+
+Attempt 1: commit b2b8edc, stopped
+----------------------------------
+
+Started at 00:09 UTC on 2026-12-23 in a fresh clone at ``/var/cache/lohja-tia/release`` on the 15-core machine,
+with ``THREADS`` 8 and ``SIGNOFF_JOBS`` 8. It was stopped by hand at 01:08, after the channel's sign-off had failed,
+which fails ``make signoff``; no release verdict was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (wall clock)
+     - Time
+     - Result
+   * - channel synthesis to detailed route
+     - 00:09 to 00:28
+     - route 876 s; the synthesized netlist equals channel route 4's, byte for byte
+   * - channel slack run for the ECO's parasitics
+     - 00:28 to 00:29
+     - SIGNOFF FAIL on slack: setup -0.006 ns, ``rst_n`` into ``u_bank``'s clock gate (channel route 4: +0.007 ns after
+       its ECO)
+   * - channel ECO, finish, extraction, views
+     - 00:29 to 00:36
+     - one slew driver sized (``u_prefix_ram`` ``A_DIN[22]``, 0.630 ns, as on route 4)
+   * - channel sign-off, beside the chip's build
+     - 00:36 to 01:08
+     - slack FAIL: setup -0.0087 ns in func, capture and bist, the same path; 25 other checks passed before the stop
+   * - chip synthesis to detailed route
+     - 00:36 to 00:50
+     - route 532 s; routed database not equal to route 18's
+   * - chip finish for the ECO's parasitics, slack run
+     - 00:50 to 01:00
+     - setup -0.133 ns (func), -0.196 ns (capture), hold +0.049 ns before the ECO
+   * - chip ECO
+     - from 01:00
+     - func -0.133 -> +0.013 ns, with the scan hop ``scan_lockup_6_1`` into ``hl_out_data_q[1]`` set aside at
+       +0.013 ns; capture -0.196 -> +0.100 ns; stopped during the routing of the touched nets
+
+Cause. The two checkouts gave different layouts from the same files at the same thread count. The channel's
+netlist, floorplan, power grid, global placement and detailed placement came out the same in both (their DEFs are
+equal); after the clock tree stage, eight input buffers hang on the supply nets in another order, and from the
+detailed route on the two layouts differ throughout. Two runs in the same checkout gave the same routed database
+byte for byte (chip route 18 against route 17). Channel route 4 met setup on the ``rst_n`` path by 0.007 ns, and the
+release's layout missed it by 0.009 ns. The chip's scan hop into ``hl_out_data_q[1]`` was at +0.013 ns in the
+release's ECO estimate.
+
+Changes for the next attempt (chip route 19 and channel route 5 record them):
+
+* the channel's ECO also sizes the gates of every path below a setup margin of 0.1 ns at the slow corner, with the
+  sizing steps that the chip's ECO uses (``flow/common/eco_sizing.tcl``);
+* the chip's stitch puts each lockup latch at a clock change beside the flop that it feeds, so that its output,
+  which has half a cycle, crosses no distance.
