@@ -98,6 +98,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean; one slew miss before the ECO
      - 2208.00 x 895.86 um
      - tia_channel_route4.rst
+   * - tia_channel
+     - route 5 (route 4's layout, setup sizing in the ECO)
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +0.074 (sign-off, extracted, slow)
+     - 0
+     - +0.023 fast
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - 2208.00 x 895.86 um
+     - tia_channel_route5.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -258,7 +268,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
      - core 2388.96 um at 52.0% (52.3% placed), die 3175.20 um
      - tia_chip_route18.rst
+   * - tia_chip
+     - route 19 (lockup latches beside the flops they feed; channel route 5's views)
+     - ECO, filled and sealed GDS; SIGNOFF OPEN, 29 passed, only the routing tool row open; own checks pass
+     - +0.151 func, bist and capture
+     - 0
+     - +0.112 slow in capture (``hl_out_ready``), +0.063 fast
+     - 0
+     - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
+     - core 2388.96 um at 52.0%, die 3175.20 um
+     - tia_chip_route19.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 18).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 19).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

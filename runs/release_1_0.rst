@@ -56,3 +56,7 @@ Changes for the next attempt (chip route 19 and channel route 5 record them):
   sizing steps that the chip's ECO uses (``flow/common/eco_sizing.tcl``);
 * the chip's stitch puts each lockup latch at a clock change beside the flop that it feeds, so that its output,
   which has half a cycle, crosses no distance.
+
+On the working build, the two changes gave channel route 5 (SIGNOFF PASS, setup +0.074 ns) and chip route 19
+(SIGNOFF OPEN on the routing tool row alone, setup +0.151 ns, the scan hop at +1.185 ns). The next attempt starts
+from the commit that carries them, early in a session, since the run takes about three hours.
