@@ -60,3 +60,28 @@ Changes for the next attempt (chip route 19 and channel route 5 record them):
 On the working build, the two changes gave channel route 5 (SIGNOFF PASS, setup +0.074 ns) and chip route 19
 (SIGNOFF OPEN on the routing tool row alone, setup +0.151 ns, the scan hop at +1.185 ns). The next attempt starts
 from the commit that carries them, early in a session, since the run takes about three hours.
+
+Attempt 2: commit 9fbe286, failed in the channel ECO
+---------------------------------------------------
+
+Started at 02:38 UTC in a fresh clone at the same path as attempt 1, with the same thread counts; ``make signoff``
+stopped at 03:02 and no release verdict was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (wall clock)
+     - Time
+     - Result
+   * - channel synthesis to detailed route
+     - 02:38 to 02:57
+     - the same slack run figures as attempt 1 to the picosecond (setup -0.006 ns, hold +0.022 ns), so two fresh clones
+       at one path gave one layout
+   * - channel ECO
+     - 02:57 to 03:02
+     - slew driver sized as before; setup sizing -0.077 -> +0.103 ns in 2 steps; 0 router markers; then one net over
+       its antenna ratio after the rerouting, and the stage stopped on it ("eco: antenna violations after the ECO")
+
+Cause. The ECO rerouted the touched nets once and only checked antennas; route 5's ECO, on route 4's layout, had
+left none. Both ECOs now repair antennas after the rerouting as the routing stages do (diodes, legalization, the
+changed nets routed again, up to three rounds), and the channel's still stops if any is left.

@@ -143,6 +143,18 @@ check_placement -verbose
 set scratch $root/build/backend_channel
 file mkdir $scratch
 detailed_route -output_drc $scratch/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair antennas on the rerouted nets
+# The second release attempt's channel ECO left one net over its antenna ratio after rerouting, where route 5's did
+# not. As in the routing stage, each round places diodes, legalizes them and routes the changed nets again.
+set round 0
+while {[check_antennas -report_file $scratch/eco_antenna_$round.rpt] && $round < 3} {
+  incr round
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement -max_displacement {2000 300}
+  detailed_route -output_drc $scratch/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "eco: $round antenna repair rounds"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set markers 0
