@@ -85,3 +85,8 @@ stopped at 03:02 and no release verdict was written.
 Cause. The ECO rerouted the touched nets once and only checked antennas; route 5's ECO, on route 4's layout, had
 left none. Both ECOs now repair antennas after the rerouting as the routing stages do (diodes, legalization, the
 changed nets routed again, up to three rounds), and the channel's still stops if any is left.
+
+With the repaired ECO copied into attempt 2's checkout, its channel then took the ECO, finish and views, and a
+slack-only sign-off run of it passed 84 of 84 items: setup +0.107 ns, hold +0.017 ns at the fast corner. That hold
+figure is thinner than route 5's +0.023 ns, and no ECO step repairs the channel's hold; the next attempt shows
+whether it holds. The chip's ECO with the antenna rounds has not run yet.

@@ -17,7 +17,7 @@ The design is not signed off: the chip's sign-off is OPEN on one item of the sig
 
 * `tia_channel`, route 5: SIGNOFF PASS, 28 checks (`signoff run --record`, commit 69065f0; record `runs/tia_channel_route5.rst`).
 * `tia_chip`, route 19: SIGNOFF OPEN, 29 passed, open only the routing tool row (`signoff run --record`, commit 69065f0; record `runs/tia_chip_route19.rst`). Slack is met in every mode and corner, DRC has no marker outside the black boxes, LVS passes. The project's own checks pass on the same build.
-* Release 1.0 has not been made: its first attempt was stopped when the clean checkout's channel missed setup by 0.009 ns, and the next attempt is still to run (Release 1.0 below).
+* Release 1.0 has not been made: two attempts from clean checkouts stopped in the channel's build, each for a cause now fixed, and the next attempt is still to run (Release 1.0 below).
 
 Earlier runs are in `runs/README.rst`, one record each.
 
@@ -85,7 +85,7 @@ Other targets:
 ## Release 1.0
 
 Not made yet. The release run is a clean `make signoff` of the release commit with an empty build folder, then `signoff run --release` at each level; its record goes under `runs/release_1_0.rst`, and this section will name the commit, what is signed off and what is open.
-Attempt 1 (commit b2b8edc) was stopped after the clean checkout's channel layout, which differs from the working build's, missed setup by 0.009 ns on `rst_n` into the record bank's clock gate; channel route 5 and chip route 19 add the margins that answer it (release record).
+Attempt 1 (commit b2b8edc) was stopped after the clean checkout's channel layout, which differs from the working build's, missed setup by 0.009 ns on `rst_n` into the record bank's clock gate; channel route 5 and chip route 19 add the margins that answer it. Attempt 2 (commit 9fbe286) stopped in the channel's ECO on one net over its antenna ratio after rerouting; the ECOs now repair antennas after rerouting (release record).
 To rebuild any commit: clone it, leave `build/` empty, and run `scripts/release.sh` (`make signoff`, then `signoff run --release` at each level, with times and verdicts in `build/release/summary.txt`).
 
 ## Layout of the repository
