@@ -89,4 +89,5 @@ changed nets routed again, up to three rounds), and the channel's still stops if
 With the repaired ECO copied into attempt 2's checkout, its channel then took the ECO, finish and views, and a
 slack-only sign-off run of it passed 84 of 84 items: setup +0.107 ns, hold +0.017 ns at the fast corner. That hold
 figure is thinner than route 5's +0.023 ns, and no ECO step repairs the channel's hold; the next attempt shows
-whether it holds. The chip's ECO with the antenna rounds has not run yet.
+whether it holds. The chip's ECO with the antenna rounds ran again on route 19's routed database and needed no round
+(0 antenna nets, 0 router markers); a repair round itself has run only in the channel.
