@@ -148,8 +148,10 @@ ci:
 # chip's sign-off starts once the channel's has ended, since its level check reads the channel's report. The
 # own checks that read only the build's final netlists (OWN_CHECKS_EARLY) run beside the chip's sign-off; the
 # others read the sign-off's netlists, parasitics or figures, which the run empties and writes again, and follow
-# it. Each lane's exit status is kept, and the target fails if any lane failed. Thread counts are pinned: THREADS
-# for the build, SIGNOFF_JOBS for each sign-off run.
+# it. Each lane's exit status is kept, and the target fails if any lane failed. The late own checks and the
+# hand-off package follow even when a level's sign-off failed, since the package's manifest states each level's
+# verdict, whatever it is; the target then fails at the end. Thread counts are pinned: THREADS for the build,
+# SIGNOFF_JOBS for each sign-off run.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS_EARLY ?= gl
@@ -158,9 +160,11 @@ OWN_CHECKS_LATE ?= check-channel check-chip check-chip-routing check-bist-clock 
 OWN_CHECKS ?= $(OWN_CHECKS_EARLY) $(OWN_CHECKS_LATE)
 .PHONY: signoff signoff-levels signoff-channel signoff-chip-build signoff-chip own-checks
 signoff:
-	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_LATE)"
-	$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory signoff-levels; levels=$$?; \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_LATE)"; late=$$?; \
+	  $(MAKE) --no-print-directory handoff; handoff=$$?; \
+	  echo "signoff: levels exit $$levels, late own checks exit $$late, hand-off exit $$handoff"; \
+	  test $$levels -eq 0 && test $$late -eq 0 && test $$handoff -eq 0
 
 signoff-levels:
 	$(MAKE) --no-print-directory channel-eco-parasitics

@@ -91,3 +91,67 @@ slack-only sign-off run of it passed 84 of 84 items: setup +0.107 ns, hold +0.01
 figure is thinner than route 5's +0.023 ns, and no ECO step repairs the channel's hold; the next attempt shows
 whether it holds. The chip's ECO with the antenna rounds ran again on route 19's routed database and needed no round
 (0 antenna nets, 0 router markers); a repair round itself has run only in the channel.
+
+Attempt 3: commit b715fe8, the chip's record check failed
+---------------------------------------------------------
+
+Started at 03:56 UTC on 2026-12-23 in a fresh clone at the same path as attempts 1 and 2, with the same thread
+counts. ``make signoff`` ended at 05:55 with exit 2: the chip's sign-off failed on the record check alone, and
+``make signoff`` then stopped before the late own checks and the hand-off package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (wall clock)
+     - Time
+     - Result
+   * - channel synthesis to detailed route
+     - 03:56 to 04:17
+     - route 948 s; slack run for the ECO's parasitics as in attempts 1 and 2 to the picosecond (setup -0.006 ns on
+       ``rst_n`` into ``u_bank``'s clock gate, hold +0.022 ns)
+   * - channel ECO, finish, extraction, views
+     - 04:18 to 04:29
+     - slew driver sized (``u_prefix_ram`` ``A_DIN[22]``, 0.630 ns); setup sizing -0.077 -> +0.103 ns in 2 steps; one
+       antenna repair round; 0 router markers, 0 antenna nets
+   * - channel sign-off, beside the chip's build
+     - 04:29 to 05:09
+     - SIGNOFF PASS, 28 passed; setup +0.107 ns, hold +0.017 ns (fast), power 53.94 mW
+   * - chip synthesis to detailed route
+     - 04:29 to 04:43
+     - route 539 s
+   * - chip finish for the ECO's parasitics, slack run
+     - 04:43 to 04:54
+     - setup -0.036 ns (func, ``last_channel_q`` into ``u_result_input0``), -0.221 ns (capture, ``u_transmitter``),
+       hold +0.075 ns before the ECO
+   * - chip ECO and finish
+     - 04:54 to 05:09
+     - func -0.036 -> +0.102 ns with 4 gates, capture -0.221 -> +0.149 ns with 3 gates, no capture-mode hold path
+       below 0.06 ns; one antenna repair round (the first that a chip ECO has needed); 0 router markers
+   * - chip sign-off, with gl beside it
+     - 05:09 to 05:55
+     - SIGNOFF FAIL, 28 passed, open the routing tool row, failed record; setup +0.081 ns, hold +0.075 ns (fast),
+       power 143.03 mW, DRC 0, LVS 25 of 25; gl 58 of 58, 5 of 5 and 11 of 11
+   * - ``signoff run --release``, channel
+     - 04:58 to 05:16
+     - SIGNOFF PASS, 28 passed, the same figures
+   * - ``signoff run --release``, chip
+     - from 05:55
+     - FAIL on the routing tool row (release bars: nothing may be open) and on record
+
+Cause. The record check holds each figure to ``runs/signoff.csv``, counts of endpoints to the endpoint. The chip's
+``excepted_endpoints`` was 5,941 against route 19's 5,945. The count includes the input pins of antenna diodes that
+stand on nets under an exception: route 19 has 417 diodes and this layout 412, each where the router put it (in route
+19, ``ANTENNA_20`` on ``detour_net_293`` was one of them in capture and shift mode). Every other figure lies within
+its tolerance. The layout differs from route 19's because the channel's views differ, as attempt 1 found.
+
+Changes for the next attempt:
+
+* ``runs/signoff.csv`` takes the three figures of the exceptions check from this run's database (``signoff run
+  --record --only exceptions``): 5,941 excepted endpoints;
+* ``make signoff`` goes on to the late own checks and the hand-off package after a level's sign-off has failed, and
+  fails at the end, since the manifest states each level's verdict;
+* ``scripts/release.sh`` starts the chip's ``--release`` run as soon as ``make signoff`` has judged the chip, beside
+  the late own checks and the hand-off package.
+
+None of them is an input of a build stage, and attempts 1 and 2 gave one layout from one path, so the next attempt at
+the same path should give this layout again.

@@ -21,7 +21,7 @@ tia_chip,cell_area_um2,492972
 tia_chip,core_area_um2,5.70713e+06
 tia_chip,die_area_um2,1.00819e+07
 tia_chip,edge_cycle_margin,0
-tia_chip,excepted_endpoints,5945
+tia_chip,excepted_endpoints,5941
 tia_chip,exceptions,28
 tia_chip,hold_slack_ns,0.06293
 tia_chip,max_delays_ns,238.898

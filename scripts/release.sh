@@ -3,11 +3,11 @@
 #
 # Runs `make signoff` on a checkout with no local change and an empty build folder, and `signoff run --release` at
 # each level, each into its own folder under build/signoff_release: the channel's as soon as make signoff has
-# judged the channel (beside the chip's build), the chip's after make signoff has ended. Every line of output gets
-# the wall-clock time, and build/release/summary.txt lists each step with its start, end, exit status and the
-# verdict line of each sign-off run. It stops on a dirty checkout or a build folder that is not empty; it runs the
-# --release step even when `make signoff` failed, so that the release's verdict is recorded either way, and exits
-# non-zero if any step failed.
+# judged the channel (beside the chip's build), the chip's as soon as make signoff has judged the chip (beside the
+# late own checks and the hand-off package). Every line of output gets the wall-clock time, and
+# build/release/summary.txt lists each step with its start, end, exit status and the verdict line of each sign-off
+# run. It stops on a dirty checkout or a build folder that is not empty; it runs the --release steps even when
+# `make signoff` failed, so that the release's verdict is recorded either way, and exits non-zero if any step failed.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -54,17 +54,22 @@ step() {
     fi
 }
 
-# The channel's release run starts once make signoff has judged the channel, beside the chip's build
+# Each level's release run starts once make signoff has judged that level: the channel's beside the chip's build,
+# the chip's beside the late own checks and the hand-off package, which read only make signoff's own folders
+wait_for_verdict() {
+    while kill -0 "$signoff_pid" 2>/dev/null && ! grep -q '^SIGNOFF ' "$1" 2>/dev/null; do
+        sleep 30
+    done
+}
 step make-signoff make signoff &
 signoff_pid=$!
-while kill -0 "$signoff_pid" 2>/dev/null && ! grep -q '^SIGNOFF ' build/signoff/tia_channel.txt 2>/dev/null; do
-    sleep 30
-done
+wait_for_verdict build/signoff/tia_channel.txt
 step release-channel signoff run signoff/tia_channel.toml --release --out build/signoff_release/tia_channel -j 8
+wait_for_verdict build/signoff/tia_chip.txt
+step release-chip signoff run signoff/tia_chip.toml --release --out build/signoff_release/tia_chip -j 8
 wait "$signoff_pid" || failed=1
 if grep -q "^make-signoff: .*exit [^0]" "$summary"; then
     failed=1
 fi
-step release-chip signoff run signoff/tia_chip.toml --release --out build/signoff_release/tia_chip -j 8
 cat "$summary"
 exit "$failed"
