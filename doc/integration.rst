@@ -7,8 +7,9 @@ You can connect the chip on a board, test it on the test floor, and take its lay
 Ports, packets and registers are specified in the Lohja-TIA interface document, and the reasons behind the clocks, resets and test structures in the Lohja-TIA plan.
 
 The design is not signed off.
-On chip route 19, the last layout, the chip's sign-off ended SIGNOFF OPEN with 29 checks passed: slack is met in every mode and corner, and only the routing tool row is open (Open items). The channel's sign-off ended SIGNOFF PASS (channel route 5).
-Route 19 has a core of 2,388.96 um and a die of 3,175.20 um, sized for 52% with the scan flops counted. The figures in these notes name the run they come from.
+The package of release 1.0 comes from the release run, one clean ``make signoff`` of commit 4e51dd1 in a fresh clone (release record, Attempt 4).
+In that run the chip's sign-off ended SIGNOFF OPEN with 29 checks passed: slack is met in every mode and corner, and only the routing tool row is open (Open items); ``signoff run --release`` fails the chip on that row alone, since the release bars admit no open item. The channel's sign-off ended SIGNOFF PASS, with ``--release`` too.
+The chip has a core of 2,388.96 um and a die of 3,175.20 um, sized for 52% with the scan flops counted. The figures in these notes name the run they come from; "the release run" is the one above.
 The package's manifest records the verdicts of the sign-off runs that judged its own layouts.
 
 Hand-off package
@@ -146,7 +147,7 @@ Every mode has 5% of on-chip variation on cells and wires, a setup uncertainty o
      - core_clk (8.4745 ns), tck
      - at-speed scan capture
 
-On chip route 19 the sign-off meets every mode and corner: setup +0.151 ns in ``func``, ``bist`` and ``capture`` (``u_event_fifo1``'s ``read_binary_q[0]`` into ``ev_data[38]``) and +0.892 ns in ``shift`` at the slow corner; hold +0.112 ns at the slow corner (``capture``, ``hl_out_ready`` into ``u_transmitter``'s ``stalled_q[3]``) and +0.063 ns at the fast corner. The channel's sign-off on route 5 reads setup +0.074 ns and hold +0.023 ns.
+In the release run the sign-off meets every mode and corner: setup +0.081 ns in ``func`` and ``bist`` (``u_transmitter``'s ``hl_out_data_q[4]`` out to ``hl_out_data[4]`` against the forwarded clock), +0.163 ns from register to register in ``func``, ``bist`` and ``capture`` (``u_event_fifo1``'s ``read_binary_q[0]`` into ``ev_data[38]``) and +0.887 ns in ``shift`` (``tdo``) at the slow corner; hold +0.131 ns at the slow corner (``capture``, ``hl_out_ready`` into ``u_transmitter``'s ``stalled_q[3]``) and +0.075 ns at the fast corner (``u_tap``'s ``u_done_sync``). The channel's sign-off reads setup +0.107 ns (``u_loop``'s ``edge_low[20]`` into ``predicted[49]``) and hold +0.017 ns at the fast corner (``u_bank`` into ``u_control``'s ``lengths[19]`` scan input).
 Flat timing of both levels (``make flat-timing``) meets every mode and corner as well: setup +0.073 ns and hold +0.029 ns at the fast corner, both inside a channel.
 
 Board connections
@@ -276,7 +277,7 @@ In capture, lower ``scan_en`` and give the launch and capture pulses on ``core_c
 Change no input between the two pulses, and strobe the outputs only after them, at the shift timing.
 Setup on the tester's pins is therefore not timed in ``capture``, while hold is.
 
-On chip route 19 the chains held 2,200 or 2,201 flops, within 0.05% of each other, with five or six lockup latches each, traced in the final netlists by ``make check-chains``.
+In the release run the chains held 2,200 or 2,201 flops, within 0.05% of each other, with five or six lockup latches each, traced in the final netlists by ``make check-chains``.
 Each channel segment held 886 flops and one lockup latch, so the top's segment and relay held 428 or 429 flops.
 A full load of 2,201 cycles takes 88.04 us at 25 MHz.
 The chain file of the package gives the length and the cell order of every chain of the layout it was built from.
@@ -409,8 +410,8 @@ Each row of ``signoff/pending`` stands open with its figure:
      - Figure
      - Run
    * - ``tia_chip:routing:top_layer``
-     - The sign-off's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5. ``make check-chip-routing``, which reads the routed database and leaves the bond terminals out, stands in and passes: 27,721 routed signal nets within Metal5 and the 48 signal pins on bond terminals (chip route 19).
-     - chip routes 3 to 19
+     - The sign-off's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5. ``make check-chip-routing``, which reads the routed database and leaves the bond terminals out, stands in and passes: 27,678 routed signal nets within Metal5 and the 48 signal pins on bond terminals (release run; 27,721 on chip route 19).
+     - chip routes 3 to 19, release run
 
 Each known weakness of the verification (Verification, Known weaknesses) stands with its figure:
 
@@ -423,13 +424,13 @@ Each known weakness of the verification (Verification, Known weaknesses) stands 
    * - The four-state check of the final netlists (``make gl-xcheck``) runs an idle reset and short traffic only.
      - Both channels are calibrated from four events and take twelve more, and two records per channel are checked bit by bit. Qualified reads reach MTIE intervals up to m(k) = 8 and TDEV intervals up to m(k) = 2. No BIST run, reset in traffic or host table read is simulated in four states, and registers without a reset and the data registers that the plan allows to be unknown (Resets, Data registers after reset) are not probed.
    * - The scan runs shift only.
-     - No capture cycle is simulated on the netlists, and the channel alone runs only in two-state Verilator; 58 of 58 shift checks passed on chip route 19.
+     - No capture cycle is simulated on the netlists, and the channel alone runs only in two-state Verilator; 58 of 58 shift checks passed in the release run.
    * - The channel's timing views leave clock-gating checks out of an input's setup arc.
      - ``rst_n`` into the record bank's clock gate needs 3.34 ns in the view's own session, and the slow view gives 3.133 ns. Only flat timing sees it: -0.193 ns on chip route 14, met on route 15 (setup +0.129 ns, hold +0.027 ns in every mode and corner).
    * - Verilator has two states.
      - The sign-off bench sees no unknown value; only the Icarus reset checks do.
    * - A zero-delay simulation cannot show a partial asynchronous clear inside a crossing FIFO (design review S1).
-     - The structure rests on the crossings check, 17 of 17 on chip route 19.
+     - The structure rests on the crossings check, 17 of 17 in the release run.
    * - A scheduler mutant is caught only through a background calibration read granted at one frame phase.
      - About 28 reads of the ``calib`` run hit it; deterministic, not guaranteed by construction.
    * - The timed fault of the ``bistfail`` run relies on a window around its arm time.
@@ -447,7 +448,13 @@ Each known weakness of the verification (Verification, Known weaknesses) stands 
    * - The project's IR solver runs (``make chip-placed-ir``, ``make ir-combined``) do not follow the upper grid.
      - Their node voltages did not change with every TopMetal1 or TopMetal2 shape removed from the placed database; the placed estimate read 0.699% on VDD where route 16's sign-off read 1.76% on one unfed rail. The sign-off's IR check is the measure of the routed grid.
    * - The flow gives a different layout of the same files in another checkout at the same thread count.
-     - The release's first attempt and channel route 4 had equal netlists and placements, supply pins of eight buffers in another order after the tree stage, and different routing from there; ``rst_n`` into the channel's bank clock gate read -0.009 ns there against +0.007 ns on route 4. Two builds in one checkout gave the same routed database. The ECOs now size to a setup margin of 0.1 ns at both levels, so the verdict does not rest on that difference; a release is judged only on its own run (release record).
+     - The release's first attempt and channel route 4 had equal netlists and placements, supply pins of eight buffers in another order after the tree stage, and different routing from there; ``rst_n`` into the channel's bank clock gate read -0.009 ns there against +0.007 ns on route 4. Fresh clones at one path gave one layout: the channel's routed database of release attempts 3 and 4 is the same file, byte for byte. The cause inside the tree stage is not found, so a rebuild at another path or on another machine gives another layout, to be judged on its own run. The ECOs size to a setup margin of 0.1 ns at both levels, so the verdict does not rest on that difference; the release run's chip setup of +0.081 ns moved 0.070 ns from route 19's +0.151 ns (release record).
+   * - The capture port registers' clock spread lies near its limit.
+     - 0.469 ns of 0.5 ns at the slow corner in the release run (``u_capture_regs``' ``frame_q`` 0.47 ns after the ``cap_clk`` register mean), 0.478 ns on route 19.
+   * - No ECO step repairs the channel's hold.
+     - +0.017 ns at the fast corner in the release run (``u_bank`` into ``u_control``'s ``lengths[19]`` scan input), +0.023 ns on route 5; the flow's hold margin alone sets it.
+   * - The sign-off's count of excepted endpoints takes the input pins of antenna diodes on nets under an exception, and the record check holds that count to the endpoint.
+     - 5,945 on route 19 with 417 diodes, 5,941 in the release run with 412; ``runs/signoff.csv`` holds the release run's count.
    * - ``ev_data`` of the crossing FIFOs has no reset.
      - The channel takes it only with ``ev_valid``, which clears synchronously; the architecture listed it among the registers cleared synchronously.
    * - Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined.

@@ -108,6 +108,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
      - 2208.00 x 895.86 um
      - tia_channel_route5.rst
+   * - tia_channel
+     - release run (release 1.0, commit 4e51dd1; attempt 3 gave the same layout)
+     - ECO, GDS, full sign-off and ``--release``: SIGNOFF PASS
+     - +0.107 (sign-off, extracted, slow)
+     - 0
+     - +0.017 fast
+     - 0
+     - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
+     - 2208.00 x 895.86 um
+     - release_1_0.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -278,7 +288,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
      - core 2388.96 um at 52.0%, die 3175.20 um
      - tia_chip_route19.rst
+   * - tia_chip
+     - release run (release 1.0, commit 4e51dd1, on the release run's channel views; attempt 3 gave the same layout)
+     - ECO, filled and sealed GDS; SIGNOFF OPEN, 29 passed, only the routing tool row open; ``--release`` FAIL on that row; own checks pass; hand-off package
+     - +0.081 func and bist (``hl_out_data[4]``), +0.163 capture
+     - 0
+     - +0.131 slow in capture (``hl_out_ready``), +0.075 fast
+     - 0
+     - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
+     - core 2388.96 um at 52.0%, die 3175.20 um
+     - release_1_0.rst
 
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (route 4), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (route 19).
+Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (release run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (release run).
 
 Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

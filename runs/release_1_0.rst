@@ -135,8 +135,8 @@ counts. ``make signoff`` ended at 05:55 with exit 2: the chip's sign-off failed 
      - 04:58 to 05:16
      - SIGNOFF PASS, 28 passed, the same figures
    * - ``signoff run --release``, chip
-     - from 05:55
-     - FAIL on the routing tool row (release bars: nothing may be open) and on record
+     - 05:55 to 06:30
+     - SIGNOFF FAIL, 28 passed, failed the routing tool row (the release bars admit no open item) and record
 
 Cause. The record check holds each figure to ``runs/signoff.csv``, counts of endpoints to the endpoint. The chip's
 ``excepted_endpoints`` was 5,941 against route 19's 5,945. The count includes the input pins of antenna diodes that
@@ -155,3 +155,133 @@ Changes for the next attempt:
 
 None of them is an input of a build stage, and attempts 1 and 2 gave one layout from one path, so the next attempt at
 the same path should give this layout again.
+
+Attempt 4: commit 4e51dd1, the release run
+-------------------------------------------
+
+Started at 06:30 UTC on 2026-12-23 in a fresh clone at the same path as the attempts before, with an empty
+``build/``, ``THREADS`` 8 and ``SIGNOFF_JOBS`` 8, signoff 1.6d, on the 15-core machine with 47 GB. This is the release
+run of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (wall clock)
+     - Time
+     - Result
+   * - channel synthesis to detailed route
+     - 06:30 to 06:51
+     - route 943 s; the routed database is attempt 3's file, byte for byte; slack run setup -0.006 ns, hold +0.022 ns
+   * - channel ECO, finish, extraction, views
+     - 06:52 to 07:03
+     - the same edits as attempt 3; final DEF and netlist equal to attempt 3's
+   * - channel sign-off, beside the chip's build
+     - 07:03 to 07:45
+     - SIGNOFF PASS, 28 passed
+   * - chip synthesis to detailed route
+     - 07:03 to 07:20
+     - route 627 s; the routed database is attempt 3's file, byte for byte
+   * - chip finish for the ECO's parasitics, slack run
+     - 07:20 to 07:30
+     - setup -0.036 ns (func), -0.221 ns (capture), hold +0.075 ns, as attempt 3
+   * - chip ECO and finish
+     - 07:30 to 07:45
+     - the same 7 gates and one antenna repair round; final DEF and netlist equal to attempt 3's
+   * - chip sign-off, with gl beside it
+     - 07:45 to 08:25
+     - SIGNOFF OPEN, 29 passed, open only the routing tool row; gl 58 of 58, 5 of 5, 11 of 11
+   * - late own checks
+     - 08:25 to 08:41
+     - all pass (below)
+   * - hand-off package
+     - 08:41 to 08:46
+     - 43 files; the manifest names commit 4e51dd1 with a clean tree and both verdicts; ``make signoff`` ended with
+       exit 0 after 2 h 16 min
+   * - ``signoff run --release``, channel
+     - 07:36 to 07:54
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run --release``, chip, beside the late own checks and the hand-off package
+     - 08:25 to 08:51
+     - SIGNOFF FAIL, 29 passed, failed only the routing tool row (the release bars admit no open item)
+
+Verdicts:
+
+* ``tia_channel``: ``SIGNOFF PASS tia_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals,
+  faults``, in ``make signoff`` and with ``--release``. The channel is signed off.
+* ``tia_chip``: ``SIGNOFF OPEN tia_chip (not signed off): 29 passed; open: routing; not applicable: lock, frozen,
+  rebuilt, faults`` in ``make signoff``; with ``--release``: ``SIGNOFF FAIL tia_chip (not signed off): 29 passed; failed: routing; not applicable: lock,
+  frozen, rebuilt, faults``. The chip is not signed off: the
+  routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5, a ``tool:`` row
+  in ``signoff/pending``, and the release bars admit no open item.
+
+Figures of the release run (sign-off reports, slow corner for setup unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tia_channel
+     - tia_chip
+   * - setup
+     - +0.107 ns (``u_loop``'s ``edge_low[20]`` into ``predicted[49]``)
+     - +0.081 ns in func and bist (``hl_out_data[4]`` against the forwarded clock); +0.163 ns from register to
+       register in func, capture and bist; +0.887 ns in shift (``tdo``)
+   * - hold
+     - +0.017 ns fast (``u_bank`` into ``u_control``'s ``lengths[19]`` scan input)
+     - +0.075 ns fast (``u_tap``'s ``u_done_sync``); +0.131 ns slow (capture, ``hl_out_ready``)
+   * - power (typical, workload)
+     - 53.94 mW
+     - 143.03 mW
+   * - IR drop (sign-off)
+     - 0.090% VDD, 0.084% VSS
+     - 0.648% VDD, 0.698% VSS
+   * - cell area, wire length
+     - 846,470 um2, 2.920 m
+     - 492,278 um2, 2.217 m
+   * - endpoints, exceptions, excepted endpoints
+     - 86,280, 4, 0
+     - 33,082, 28, 5,941
+   * - coverage, mutants
+     - 99.31% lines, 98.02% branches; 28 of 30, 19 of 20
+     - 99.31% lines, 97.83% branches; 28 of 30, 17 of 20
+   * - capture port registers' clock spread
+     - 0.233 ns of 0.5 ns
+     - 0.469 ns of 0.5 ns (``cap_clk``)
+
+The run ended at 08:51, 2 h 21 min after its start; ``scripts/release.sh`` exits 1, since the chip's
+``--release`` step failed. The verdict lines of ``build/release/summary.txt``::
+
+   release-channel: 2026-12-23T07:36:22Z to 2026-12-23T07:53:47Z, exit 0
+     07:53:42 SIGNOFF PASS tia_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   make-signoff: 2026-12-23T06:30:21Z to 2026-12-23T08:46:19Z, exit 0
+     07:44:49 SIGNOFF PASS tia_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+     08:25:24 SIGNOFF OPEN tia_chip (not signed off): 29 passed; open: routing; not applicable: lock, frozen, rebuilt, faults
+   release-chip: 2026-12-23T08:25:47Z to 2026-12-23T08:50:53Z, exit 1
+     08:50:50 SIGNOFF FAIL tia_chip (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, faults
+
+(The summary also lists the two slack-only runs that give the ECOs their parasitics, which fail by design before the
+ECOs.)
+
+Own checks of the release run, all passed: ``make gl`` (gl-scan 58 of 58, gl-bist-tap 5 of 5, gl-xcheck 11 of 11),
+``check-channel`` 35 of 35, ``check-chip`` 45 of 45, ``check-chip-routing`` (27,678 routed signal nets within Metal5,
+48 signal pins on bond terminals), ``check-bist-clock``, ``check-chains`` (eight chains of 2,200 or 2,201 flops),
+``flat-timing`` (12 sessions clean: setup +0.081 ns at the chip's outputs and +0.106 ns inside a channel, hold
++0.022 ns at the fast corner inside a channel), ``shift-power`` and ``ir-combined`` (at most 0.854% on VDD and 1.056%
+on VSS against 2%).
+
+Against the README and ``runs/signoff.csv`` before the release (channel route 5, chip route 19). Every figure lies
+within the record tolerance (2%, a slack 2% of the period), and the record check passed 17 of 17 and 19 of 19:
+
+* channel setup +0.074 -> +0.107 ns and hold +0.023 -> +0.017 ns: the release layout's own routing (attempt 1 found
+  that the layout follows the checkout); the ECO sized two gates to +0.103 ns in its estimate;
+* chip setup +0.151 -> +0.081 ns: the worst path is now an output, ``hl_out_data[4]`` against the forwarded clock
+  (route 19 held its outputs above +0.151 ns); register paths +0.163 ns;
+* chip hold +0.063 -> +0.075 ns fast, +0.112 -> +0.131 ns slow;
+* chip excepted endpoints 5,945 -> 5,941: recorded from attempt 3's database before this run (attempt 3, Cause);
+* the flat timing's hold +0.029 -> +0.022 ns, inside a channel, following the channel's own hold.
+
+The README's figures are this run's from the release commit on.
+
+To rebuild the release: clone commit 4e51dd1, leave ``build/`` empty and run ``scripts/release.sh``. At the path
+``/var/cache/lohja-tia/release`` it gives this layout; at another path or on another machine the layout may differ
+(integration notes, Open items), and that run is judged on its own.

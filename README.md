@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, route 19](runs/images/tia_chip_routed.png)
+![Routed chip, release run](runs/images/tia_chip_routed.png)
 
 The design has two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document, the review findings in the design review and the hand-off in the integration notes, all under `doc/`.
@@ -14,27 +14,27 @@ The specification is the Lohja-TIA plan, with ports, packets and registers in th
 ## Status
 
 The design is not signed off: the chip's sign-off is OPEN on one item of the sign-off command itself (Tools).
+Release 1.0 is commit 4e51dd1, from one clean `make signoff` run with `signoff run --release` at each level (Release 1.0 below); the figures below are that run's unless a row names another.
 
-* `tia_channel`, route 5: SIGNOFF PASS, 28 checks (`signoff run --record`, commit 69065f0; record `runs/tia_channel_route5.rst`).
-* `tia_chip`, route 19: SIGNOFF OPEN, 29 passed, open only the routing tool row (`signoff run --record`, commit 69065f0; record `runs/tia_chip_route19.rst`). Slack is met in every mode and corner, DRC has no marker outside the black boxes, LVS passes. The project's own checks pass on the same build.
-* Release 1.0 has not been made: two attempts from clean checkouts stopped in the channel's build, each for a cause now fixed, and the next attempt is still to run (Release 1.0 below).
+* `tia_channel`: SIGNOFF PASS, 28 checks, in `make signoff` and with `--release`.
+* `tia_chip`: SIGNOFF OPEN, 29 passed, open only the routing tool row; with `--release` SIGNOFF FAIL on that row alone, since the release bars admit no open item. Slack is met in every mode and corner, DRC has no marker outside the black boxes, LVS passes. The project's own checks pass on the same build.
 
 Earlier runs are in `runs/README.rst`, one record each.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 118 MHz at the slow corner with OCV | channel setup +0.074 ns; chip setup +0.151 ns in func, bist and capture; flat timing of both levels +0.073 ns (inside a channel) | channel route 5, chip route 19, 69065f0 |
-| Hold at every corner | channel +0.023 ns (fast); chip +0.112 ns (slow, capture, `hl_out_ready`), +0.063 ns (fast); flat timing +0.029 ns (fast) | channel route 5, chip route 19, 69065f0 |
-| One edge every 3N+4 cycles per channel | 22 cycles at N = 6 (limit 22) | bench run `workload`, chip route 19, 69065f0 |
-| N from 6 to 10, nearest about 31,500 instances | N = 6, the nearest. The first estimate (12,500 a channel, 6,500 top) is corrected in the plan (Sizes) to the measured 2 x 35,743 + 16,119 = 87,605 synthesized cells, by unit | `make sizes`, chip route 19, 69065f0 |
-| Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | met: channel 35,737 counted of at most 37,500, top 16,119 of at most 19,500 | size check of channel route 5 and chip route 19 |
-| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass | `make check-chains`, `make gl-scan`, chip route 19, 69065f0 |
-| Starting utilization 52% in a square core | core 2,388.96 um at 52.0% with the scan flops at their scan twins' area (52.3% placed); die 3,175.20 um, 10.08 mm2 (goal 10.00 to 10.16 mm2) | plan, Floorplan; `make check-chip`, chip route 19, 69065f0 |
-| 250 um keep-out at the south-west core corner; pad sides, 74 pads, one VDD and VSS pad per side | placed | chip route 19 floorplan |
-| Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | 27,721 routed signal nets within Metal5 (`make check-chip-routing`); Metal5 straps between the rails at both levels, TopMetal1 and TopMetal2 straps and ring | channel route 5, chip route 19, 69065f0 |
-| Static IR drop at most 2% per rail at 1.25 times the largest of functional, shift and BIST power (1.0% top, 0.6% channel at functional power) | channel 0.090% (route 5); chip sign-off 0.65% on VDD and 0.70% on VSS at functional power; both levels added at most 0.854% on VDD and 1.056% on VSS against 2%, the top alone 1.028% on VSS against its share of 1.26% | channel route 5, chip route 19, `make ir-combined`, 69065f0 |
-| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists (5 of 5) | bench runs `bist`, `bistfail`; `make gl-bist-tap`, chip route 19, 69065f0 |
-| Bench, coverage and mutants | bench passes at both levels; coverage 99.3% lines, 98.0% branches (channel) and 99.3% and 97.8% (chip); mutants caught: channel 28 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | channel route 5, chip route 19, 69065f0 |
+| Core clock 118 MHz at the slow corner with OCV | channel setup +0.107 ns; chip setup +0.081 ns in func and bist (`hl_out_data[4]` against the forwarded clock), +0.163 ns from register to register in func, capture and bist; flat timing of both levels +0.081 ns (+0.106 ns inside a channel) | release run, 4e51dd1 |
+| Hold at every corner | channel +0.017 ns (fast); chip +0.131 ns (slow, capture, `hl_out_ready`), +0.075 ns (fast); flat timing +0.022 ns (fast, inside a channel) | release run, 4e51dd1 |
+| One edge every 3N+4 cycles per channel | 22 cycles at N = 6 (limit 22) | bench run `workload`, release run, 4e51dd1 |
+| N from 6 to 10, nearest about 31,500 instances | N = 6, the nearest. The first estimate (12,500 a channel, 6,500 top) is corrected in the plan (Sizes) to the measured 2 x 35,743 + 16,119 = 87,605 synthesized cells, by unit | `make sizes`, chip route 19, 69065f0 (the release run's synthesized netlists are the same: 35,737 and 16,119 counted by the size check) |
+| Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | met: channel 35,737 counted of at most 37,500, top 16,119 of at most 19,500 | size check, release run, 4e51dd1 |
+| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass | `make check-chains`, `make gl-scan`, release run, 4e51dd1 |
+| Starting utilization 52% in a square core | core 2,388.96 um at 52.0% with the scan flops at their scan twins' area (52.3% placed); die 3,175.20 um, 10.08 mm2 (goal 10.00 to 10.16 mm2) | plan, Floorplan; `make check-chip`, release run, 4e51dd1 |
+| 250 um keep-out at the south-west core corner; pad sides, 74 pads, one VDD and VSS pad per side | placed | release run floorplan |
+| Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | 27,678 routed signal nets within Metal5 (`make check-chip-routing`); Metal5 straps between the rails at both levels, TopMetal1 and TopMetal2 straps and ring | release run, 4e51dd1 |
+| Static IR drop at most 2% per rail at 1.25 times the largest of functional, shift and BIST power (1.0% top, 0.6% channel at functional power) | channel 0.090%; chip sign-off 0.65% on VDD and 0.70% on VSS at functional power; both levels added at most 0.854% on VDD and 1.056% on VSS against 2%, the top alone 1.028% on VSS against its share of 1.26% | release run, `make ir-combined`, 4e51dd1 |
+| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists (5 of 5) | bench runs `bist`, `bistfail`; `make gl-bist-tap`, release run, 4e51dd1 |
+| Bench, coverage and mutants | bench passes at both levels; coverage 99.3% lines, 98.0% branches (channel) and 99.3% and 97.8% (chip); mutants caught: channel 28 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | release run, 4e51dd1 |
 
 Open rows are in `signoff/pending`; known weaknesses are in the verification notes (Known weaknesses) and, with their figures, in the integration notes (Open items).
 
@@ -43,7 +43,7 @@ Open rows are in `signoff/pending`; known weaknesses are in the verification not
 The project needs the machine's `signoff` command first: it is the project's sign-off, and only `SIGNOFF PASS` at every level signs the design off.
 It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (signoff 1.6d, chip routes 3 to 19, last on route 19). `make check-chip-routing`, which reads the routed database and leaves the bond terminals out, stands in for it; it was seen to fail on a signal wire on TopMetal1 (verification notes, Own checks).
+One sign-off item cannot serve this design and stays open with a `tool:` row in `signoff/pending`: the chip's routing check counts the 48 signal pads' bond terminals on TopMetal2 as signal routing above Metal5 (signoff 1.6d, chip routes 3 to 19 and the release run). `make check-chip-routing`, which reads the routed database and leaves the bond terminals out, stands in for it; it was seen to fail on a signal wire on TopMetal1 (verification notes, Own checks).
 
 ## Use
 
@@ -54,11 +54,11 @@ The test command, which `.ci/run` calls:
 It runs the model's self-tests, checks the generated cases and the lock, then four lanes side by side: `signoff run --only lock,design,bench,mutants,coverage` at each level, the channel bench at INTERVALS 6 and 10 with the four-state reset check, and the channel flow through placement with its placement check and early sign-off, followed by the chip synthesis and its early sign-off.
 It prints one line per check and ends with `N passed, N failed`. A fresh clone of commit be5b996 with an empty HOME ran `.ci/run` in 877 s (12 passed) on a 15-core machine, with an 8-thread hand-off job beside it for its first ten minutes; the serial version took about 1,300 s.
 
-The full build and sign-off, about four hours on 8 threads:
+The full build and sign-off, about two and a quarter hours on 8 threads (2 h 16 min in the release run):
 
     make signoff
 
-It builds the channel to GDS with its ECO and views and signs it off, builds the chip to GDS on those views, runs the ECO on the routed chip with the sign-off's parasitics and signs off the final database, then runs the project's own checks (`OWN_CHECKS`) and writes the hand-off package (`make handoff`, under `build/handoff`).
+It builds the channel to GDS with its ECO and views and signs it off, builds the chip to GDS on those views, runs the ECO on the routed chip with the sign-off's parasitics and signs off the final database, then runs the project's own checks (`OWN_CHECKS`) and writes the hand-off package (`make handoff`, under `build/handoff`); the own checks and the package follow even when a level's sign-off failed, and the target then fails at the end.
 Every stage runs again only when the content of one of its inputs or its command changed, so pass the same `THREADS` as the build.
 
 Other targets:
@@ -84,9 +84,14 @@ Other targets:
 
 ## Release 1.0
 
-Not made yet. The release run is a clean `make signoff` of the release commit with an empty build folder, then `signoff run --release` at each level; its record goes under `runs/release_1_0.rst`, and this section will name the commit, what is signed off and what is open.
-Attempt 1 (commit b2b8edc) was stopped after the clean checkout's channel layout, which differs from the working build's, missed setup by 0.009 ns on `rst_n` into the record bank's clock gate; channel route 5 and chip route 19 add the margins that answer it. Attempt 2 (commit 9fbe286) stopped in the channel's ECO on one net over its antenna ratio after rerouting; the ECOs now repair antennas after rerouting (release record).
-To rebuild any commit: clone it, leave `build/` empty, and run `scripts/release.sh` (`make signoff`, then `signoff run --release` at each level, with times and verdicts in `build/release/summary.txt`).
+Release 1.0 is commit 4e51dd1. Its release run was `scripts/release.sh` in a fresh clone with an empty build folder on 2026-12-23, 06:30 to 08:51 UTC on 15 cores at 8 threads: one `make signoff` (both levels rebuilt to GDS with their ECOs, the sign-off at each level, the own checks and the hand-off package), then `signoff run --release` at each level. Record: `runs/release_1_0.rst`, Attempt 4.
+
+* Signed off: `tia_channel`, SIGNOFF PASS in `make signoff` and with `--release`.
+* Open: `tia_chip`, SIGNOFF OPEN in `make signoff` (29 passed, open only the routing tool row) and SIGNOFF FAIL with `--release` on that row alone, since the release bars admit no open item. The design is therefore not signed off. `make check-chip-routing` stands in for the row and passes on the release build.
+* The hand-off package of the run (`build/handoff`, integration notes) holds the manifest with both verdicts.
+* Earlier attempts stopped on a channel setup miss of 0.009 ns, on an antenna net after an ECO, and on the chip's record of excepted endpoints; each cause is fixed or recorded (release record).
+
+To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`). The same path gives the same layout; another path or machine may give another layout, which is judged on its own run (integration notes, Open items).
 
 ## Layout of the repository
 
