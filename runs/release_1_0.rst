@@ -62,7 +62,7 @@ On the working build, the two changes gave channel route 5 (SIGNOFF PASS, setup 
 from the commit that carries them, early in a session, since the run takes about three hours.
 
 Attempt 2: commit 9fbe286, failed in the channel ECO
----------------------------------------------------
+----------------------------------------------------
 
 Started at 02:38 UTC in a fresh clone at the same path as attempt 1, with the same thread counts; ``make signoff``
 stopped at 03:02 and no release verdict was written.
@@ -157,7 +157,7 @@ None of them is an input of a build stage, and attempts 1 and 2 gave one layout 
 the same path should give this layout again.
 
 Attempt 4: commit 4e51dd1, the release run
--------------------------------------------
+------------------------------------------
 
 Started at 06:30 UTC on 2026-12-23 in a fresh clone at the same path as the attempts before, with an empty
 ``build/``, ``THREADS`` 8 and ``SIGNOFF_JOBS`` 8, signoff 1.6d, on the 15-core machine with 47 GB. This is the release
