@@ -280,7 +280,10 @@ within the record tolerance (2%, a slack 2% of the period), and the record check
 * chip excepted endpoints 5,945 -> 5,941: recorded from attempt 3's database before this run (attempt 3, Cause);
 * the flat timing's hold +0.029 -> +0.022 ns, inside a channel, following the channel's own hold.
 
-The README's figures are this run's from the release commit on.
+The README's figures are this run's from the release commit on. After the run, ``signoff run --record`` at each level
+on the release build (08:52 to 09:33 UTC, the channel beside the chip) renewed ``runs/signoff.csv`` with these
+figures: SIGNOFF PASS for the channel (27 passed, record not compared while recording) and SIGNOFF OPEN for the chip
+(28 passed, only the routing tool row open).
 
 To rebuild the release: clone commit 4e51dd1, leave ``build/`` empty and run ``scripts/release.sh``. At the path
 ``/var/cache/lohja-tia/release`` it gives this layout; at another path or on another machine the layout may differ

@@ -14,7 +14,7 @@ The specification is the Lohja-TIA plan, with ports, packets and registers in th
 ## Status
 
 The design is not signed off: the chip's sign-off is OPEN on one item of the sign-off command itself (Tools).
-Release 1.0 is commit 4e51dd1, from one clean `make signoff` run with `signoff run --release` at each level (Release 1.0 below); the figures below are that run's unless a row names another.
+Release 1.0 is commit 4e51dd1, from one clean `make signoff` run with `signoff run --release` at each level (Release 1.0 below); the figures below are that run's unless a row names another, and `runs/signoff.csv` holds them.
 
 * `tia_channel`: SIGNOFF PASS, 28 checks, in `make signoff` and with `--release`.
 * `tia_chip`: SIGNOFF OPEN, 29 passed, open only the routing tool row; with `--release` SIGNOFF FAIL on that row alone, since the release bars admit no open item. Slack is met in every mode and corner, DRC has no marker outside the black boxes, LVS passes. The project's own checks pass on the same build.
