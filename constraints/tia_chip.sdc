@@ -159,11 +159,14 @@ set_output_delay -clock tck -min 0.0 $tap_outputs
 # rst_n, cap_rst_n and trst_n assert at any time and release through synchronizers (trst_n directly into the TAP,
 # whose state does not change without tck), so only a bound on their delay is kept. In test mode rst_n reaches the
 # registers and the channels directly, across the die, so the bound is two core periods.
+# Both exceptions end at the clocks: they cover the recovery and removal checks that the resets reach, and not the
+# input pins of the antenna diodes that the router puts on the reset nets, where no check ends, so that what they
+# cover does not follow the router's diodes.
 set reset_ports [get_ports {rst_n cap_rst_n trst_n}]
 set_input_delay -clock core_clk 0.0 [get_ports {rst_n cap_rst_n}]
 set_input_delay -clock tck 0.0 [get_ports trst_n]
-set_max_delay 16.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_max_delay 16.0 -ignore_clock_latency -from $reset_ports -to [all_clocks]
+set_false_path -hold -from $reset_ports -to [all_clocks]
 
 # Clock domain crossings
 # Every path between cap_clk or tck and core_clk ends on a two-stage synchronizer or on data that a synchronized

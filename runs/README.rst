@@ -301,4 +301,4 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
 
 Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (release run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (release run).
 
-Other records: ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
+Other records: ``layout_reproducibility.rst`` (pairs of builds in different environments, 2026-12-23), ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

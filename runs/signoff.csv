@@ -21,7 +21,7 @@ tia_chip,cell_area_um2,492278
 tia_chip,core_area_um2,5.70713e+06
 tia_chip,die_area_um2,1.00819e+07
 tia_chip,edge_cycle_margin,0
-tia_chip,excepted_endpoints,5941
+tia_chip,excepted_endpoints,5905
 tia_chip,exceptions,28
 tia_chip,hold_slack_ns,0.0753
 tia_chip,max_delays_ns,238.898
@@ -29,5 +29,5 @@ tia_chip,period_ns,8.4745
 tia_chip,power_mw,143.028
 tia_chip,setup_slack_ns,0.081402
 tia_chip,synth_cells,17741
-tia_chip,timed_endpoints,33082
+tia_chip,timed_endpoints,33064
 tia_chip,wire_length_um,2.21721e+06

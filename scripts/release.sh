@@ -26,6 +26,10 @@ commit=$(git rev-parse HEAD)
 {
     echo "release run of commit $commit"
     echo "machine: $(nproc) cores, $(free -g | awk '/^Mem:/ {print $2}') GB, signoff $(signoff --version 2>&1 | head -n 1)"
+    echo "processor: $(grep -m1 '^model name' /proc/cpuinfo | cut -d: -f2- | sed 's/^ *//')" \
+      "($(awk -F': ' '/^vendor_id/ {v=$2} /^cpu family/ {f=$2} /^model\t/ {m=$2} /^stepping/ {s=$2; exit}
+        END {print v ", family " f ", model " m ", stepping " s}' /proc/cpuinfo)), kernel $(uname -r)"
+    echo "path: $(pwd), HOME ${HOME:-unset}, $(env | wc -l) environment variables"
 } >"$summary"
 
 stamp() {

@@ -27,7 +27,21 @@ for file in "${inputs[@]}"; do
     exit 1
   fi
 done
-hash=$( { sha256sum "${inputs[@]}" | awk '{print $1}'; printf '%s\n' "$@"; } | sha256sum | awk '{print $1}')
+# The tools are inputs too: a stage run with another build of OpenROAD or Yosys is run again. A command that is a
+# wrapper script counts with the programs that it runs.
+tool_identity() {
+  local tool path
+  for tool in openroad yosys; do
+    if ! path=$(command -v "$tool"); then
+      echo "$name: $tool is not on PATH" >&2
+      return 1
+    fi
+    sha256sum "$path"
+    grep -a -o '/[^ "]*\.bin\b' "$path" 2>/dev/null | sort -u | xargs -r sha256sum
+  done
+}
+tools=$(tool_identity) || exit 1
+hash=$( { sha256sum "${inputs[@]}" | awk '{print $1}'; printf '%s\n' "$@"; echo "$tools"; } | sha256sum | awk '{print $1}')
 
 # Skip an unchanged stage
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
@@ -35,12 +49,32 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# Fixed environment
+# A stage sees only what this list gives, whatever the caller's environment holds: the caller's PATH and the kit and
+# flow folders, an empty HOME inside the build, the C locale, UTC and /tmp as the temporary folder, and none of the
+# caller's thread, allocator or library settings. Everything else a stage needs is on its command line. Its log
+# starts with the machine and the tools that ran it.
+mkdir -p "$(dirname "$stamp")"
+build_dir=$(cd "$(dirname "$stamp")/.." && pwd)
+stage_env=(env -i "PATH=$PATH" "HOME=$build_dir/home" LC_ALL=C TZ=UTC TMPDIR=/tmp
+  "PDK_ROOT=${PDK_ROOT:-/opt/pdk}" "FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}")
+
 # Run and record
-mkdir -p "$(dirname "$stamp")" "$(dirname "$log")"
+mkdir -p "$(dirname "$stamp")" "$(dirname "$log")" "$build_dir/home"
 rm -f "$stamp"
 echo "$name: running, log in $log"
 start=$(date +%s)
-if ! "$@" >"$log" 2>&1; then
+{
+  echo "# stage $name, $(date -u +%FT%TZ)"
+  echo "# machine: $(grep -m1 '^model name' /proc/cpuinfo | cut -d: -f2- | sed 's/^ *//')" \
+    "($(awk -F': ' '/^vendor_id/ {v=$2} /^cpu family/ {f=$2} /^model\t/ {m=$2} /^stepping/ {s=$2; exit}
+      END {print v ", family " f ", model " m ", stepping " s}' /proc/cpuinfo)," \
+    "flags $(grep -m1 '^flags' /proc/cpuinfo | cut -d: -f2- | sha256sum | cut -c1-12)), $(nproc) cores," \
+    "$(free -g | awk '/^Mem:/ {print $2}') GB, kernel $(uname -r)"
+  echo "$tools" | sed 's/^/# tool: /'
+  printf '# environment:'; printf ' %s' "${stage_env[@]:2}"; echo
+} >"$log"
+if ! "${stage_env[@]}" "$@" >>"$log" 2>&1; then
   echo "$name: failed after $(( $(date +%s) - start )) s, last lines of $log:" >&2
   tail -n 30 "$log" >&2
   exit 1

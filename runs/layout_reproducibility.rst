@@ -1,0 +1,150 @@
+Layout reproducibility: one layout from every environment, one verdict from either layout
+=======================================================================================
+
+Release 1.0 gave two layouts from the same commit. Release attempts 1 to 4 (one session on 2026-12-23, fresh clones
+at one path) gave one of them; channel route 4, channel route 5 and chip route 19 (the working checkout, built in
+earlier sessions) and a later clean rebuild of commit 2386259 at the release path with an empty HOME, on another
+machine of the same kind, gave the other. On that rebuild the chip's sign-off failed on the record check alone
+(``excepted_endpoints: 5945, recorded as 5941``), so the verdict of a rebuild followed the layout that it happened to
+get. This record gives the pairs of builds run on 2026-12-23 from 15:05 UTC to find the cause, what they showed, and
+the changes that follow.
+
+Machine: 15 cores, 47 GB, kernel 6.18.44, signoff 1.6d, OpenROAD 26Q2 (``openroad.bin`` sha256 612d115f...),
+processor "Intel(R) Xeon(R) Processor @ 2.00GHz", GenuineIntel family 6, model 85, stepping 4. All builds at
+``THREADS=8``.
+
+Pairs of environments
+---------------------
+
+Two fresh clones of commit 2386259 were built side by side with ``make``, at the same thread count:
+
+* A: ``/var/cache/lohja-tia/envA/lohja-tia``, the session's environment (43 variables, HOME ``/root``);
+* B: ``/var/cache/lohja-tia/envB_a_much_longer_folder_name/x/lohja-tia`` (a path 28 characters longer), started
+  with ``env -i`` and only PATH, an empty HOME, ``LANG=C.UTF-8`` and a 3,000-character padding variable, so that
+  path, HOME, the size and content of the environment and the locale all differ at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - A against B
+   * - channel synthesis (netlist, database), floorplan, scan, power grid, global placement, stitch, detailed
+       placement, clock tree
+     - the same files, byte for byte
+   * - channel detailed route (``route.odb``, 2,292 s under the load of the runs beside it)
+     - the same file
+   * - channel ECO (``route_eco.odb``) and finish (``final.odb``)
+     - the files differ in bytes; final DEF, netlists, timing views and LEF are the same, the GDS is the same by
+       KLayout's ``strmcmp``, the SPEF differs only in its ``*DATE`` line, and a listing of both ECO databases
+       (every instance with master, place, orientation and pin access points; every net with its pins in order,
+       wire and guides) is the same
+   * - chip synthesis to detailed route, finish from the route (``route.odb``, ``final.odb``, DEF, netlists)
+     - the same files
+   * - chip ECO and finish
+     - see `Chip ECO`_
+
+So no stage up to the detailed routes depends on the path, HOME, environment or locale on this machine.
+
+Single stages were then run again on A's input databases with one thing changed at a time, and each output compared
+with A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Changed
+     - Output
+   * - channel clock tree (``cts.odb``)
+     - none (repeat); 4 threads in place of 8; one processor core (``taskset``); address-space randomisation off
+       (``setarch -R``); the allocator's mmap threshold at 32 MB, one arena, huge pages; the C library's AVX-512
+       code paths masked; its AVX2, FMA and AVX-512 code paths masked
+     - the same file in all nine runs
+   * - channel global placement (``global.odb``)
+     - 4 threads; randomisation off; ``OMP_NUM_THREADS=2``
+     - the same file in all three
+   * - channel detailed placement (``detail.odb``)
+     - 4 threads; mmap threshold at 32 MB
+     - the same file in both
+   * - channel ECO (``route_eco.odb``)
+     - none: two runs in one environment, from one checkout each, on A's routed database and parasitics
+     - the two files differ from each other and from A's and B's, at the same offset (byte 17,889,402 of
+       74,918,253); the edits, router markers and antenna rounds in the logs are the same
+
+The ECO database's bytes change from run to run in any environment, with the same content: the order in which its
+incremental detailed route writes some tables is not fixed. Nothing downstream reads that order: the final DEF, the
+netlists, the GDS and the partition's views come out the same.
+
+Which layout this machine gives
+-------------------------------
+
+This machine gave release 1.0's layout, not route 19's: the channel's slack run before the ECO read setup -0.006 ns
+(``rst_n`` into ``u_bank``'s clock gate) and hold +0.022 ns, as release attempts 1 to 4; the chip's ECO moved capture
+setup from -0.221 to +0.149 ns with 3 gates, as attempts 3 and 4; the chip's exception count was 5,941 excepted
+endpoints, release 1.0's figure. Route 4's record gives router markers of 10,734, 2,160 and 1,485 in its first three
+iterations, where this machine's route gave 10,654, 2,182 and 1,531.
+
+Cause
+-----
+
+The Makefile, the stage runner and the stage scripts (read for every use of the environment, of file listings and
+of globbing) take, besides the committed files, only the kit, the flow's platform folder and the tools, by fixed
+paths, and every list of files that they build is sorted. The pairs above change every property of the
+environment that the issue named and several of the process (threads at the placement and tree stages, allocator,
+address layout, the C library's processor-dependent code), and none changed a database before the ECO. What differs
+between the two layouts is therefore the machine: on one machine the flow gives one layout, on the other the other,
+from the first stage that release attempt 1 saw differ (the channel's clock tree stage, with the same input
+placement). The builds of the other layout left no record of their processor or tool builds, so which property of
+the machine decides it (the processor model, or a different build of a tool on that machine's image) is not known.
+The flow cannot remove it, since it lies in the tools' results on a given machine.
+
+Changes
+-------
+
+* ``flow/common/run_stage.sh`` runs every stage in a fixed environment: ``env -i`` with the caller's PATH, the kit
+  and flow folders, an empty HOME inside the build, ``LC_ALL=C``, ``TZ=UTC`` and ``TMPDIR=/tmp``. The pairs above
+  showed no dependence on the environment, so this is a guard, not the fix. Each stage log now starts with the
+  machine (processor vendor, family, model and stepping, a hash of its feature flags, cores, memory, kernel) and the
+  sha256 of the OpenROAD and Yosys programs, and the tools' hashes are inputs of the stage's stamp, so that a new
+  tool build reruns the stage and the next pair of layouts can be traced to what differed.
+  ``scripts/release.sh`` writes the processor, path, HOME and environment size into ``build/release/summary.txt``.
+* ``scripts/compare_builds/compare_builds.py`` compares two build folders at both levels, byte for byte and, where
+  bytes differ, by content (SPEF without its date, GDS by ``strmcmp``, databases by a listing that OpenROAD writes).
+  On two made-up builds with one DEF changed, one file in one build only and two unreadable databases it reported
+  ``DIFFER``, ``ONLY`` and ``ERROR`` and exited 1; with the DEF put back it exited 0.
+* The verdict no longer follows the router's diodes. The two reset exceptions of ``constraints/tia_chip.sdc``
+  (``set_max_delay 16.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n``, ``cap_rst_n`` and
+  ``trst_n``) had no ``-to``, so they also covered every pin of the reset nets at which no check ends: the bond
+  pads' pins, the antenna diodes that the flow puts beside the partitions' inputs and those that the router adds.
+  Both now end ``-to [all_clocks]``. On A's chip, ``signoff run --only exceptions,constrained`` read, against the
+  old constraints:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Before
+       - After
+     * - ``excepted_endpoints``
+       - 5,941
+       - 5,905
+     * - ``timed_endpoints``
+       - 33,082
+       - 33,064
+     * - pins no longer timed, per mode (from the sign-off's audit of each mode)
+       -
+       - func and bist: the three reset bond pads' pins and ``_15129_/B`` (the reset bypass input that
+         ``test_mode`` at 0 blocks); shift and capture: the three pads' pins and ``channel_diode_174/A`` and
+         ``channel_diode_367/A``
+
+  No pin with a check left the exceptions, both checks passed with no unconstrained endpoint, and the count of
+  exceptions (28) and their bounds did not change. The figures in ``runs/signoff.csv`` for the exceptions and
+  constrained checks were written from that database with ``--record --only``; the release run renews them all.
+  An antenna diode that the router puts on a reset net is now outside every exception in every mode, so two layouts
+  with different diodes give the same counts.
+
+Chip ECO
+--------
+
+The chip's ECO made the same edits in A and B (the same ``eco_sizes_func.txt`` and ``eco_sizes_capture.txt``, 4 and 3
+gates, 0 router markers). Its database ``route_eco.odb`` differs in bytes from offset 15,198,438, as the channel's
+does, and the listings of the two databases (118,627 instances, 27,734 nets) are the same file.

@@ -91,7 +91,7 @@ Release 1.0 is commit 4e51dd1. Its release run was `scripts/release.sh` in a fre
 * The hand-off package of the run (`build/handoff`, integration notes) holds the manifest with both verdicts.
 * Earlier attempts stopped on a channel setup miss of 0.009 ns, on an antenna net after an ECO, and on the chip's record of excepted endpoints; each cause is fixed or recorded (release record).
 
-To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`). The same path gives the same layout; another path or machine may give another layout, which is judged on its own run (integration notes, Open items).
+To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`). On one machine the build does not depend on the path, HOME, environment or locale: two clean builds that differed in all four gave the same databases up to the detailed routes and the same final DEF, netlists, views and GDS (`runs/layout_reproducibility.rst`). Another machine of the same kind has given another layout from the same commit; `scripts/compare_builds/compare_builds.py` compares two builds.
 
 ## Layout of the repository
 
