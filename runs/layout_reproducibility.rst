@@ -41,9 +41,16 @@ Two fresh clones of commit 2386259 were built side by side with ``make``, at the
    * - chip synthesis to detailed route, finish from the route (``route.odb``, ``final.odb``, DEF, netlists)
      - the same files
    * - chip ECO and finish
-     - see `Chip ECO`_
+     - as the channel's: ``route_eco.odb`` and ``final.odb`` differ in bytes and are equal by content; final DEF and
+       netlists the same files, GDS the same by ``strmcmp``
 
-So no stage up to the detailed routes depends on the path, HOME, environment or locale on this machine.
+So no stage depends on the path, HOME, environment or locale on this machine. ``compare_builds.py`` on the two
+build folders (build/ of A and of B) ended::
+
+   37 files equal in bytes, 10 equal in content, 0 differ
+
+The ten are the two ECO databases and the two final databases (equal listings), the two GDS files (equal by
+``strmcmp``) and four SPEF files (equal without their ``*DATE`` line).
 
 Single stages were then run again on A's input databases with one thing changed at a time, and each output compared
 with A's:
