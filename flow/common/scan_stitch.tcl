@@ -242,7 +242,11 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 close $out
 
 # Remove the tie cells that drove the scan outputs
-foreach net [lsort -unique $tied_nets] {
+# The nets are taken in the order of their names. A sort of the object handles themselves follows the objects'
+# memory addresses, which move with the path and the environment: the order in which the tie cells were removed then
+# set the numbers that the next stage's new cells took, and so the layout (layout reproducibility record).
+foreach net_name [lsort -unique [lmap net $tied_nets {$net getName}]] {
+  set net [$block findNet $net_name]
   if {[llength [$net getBTerms]] > 0} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]

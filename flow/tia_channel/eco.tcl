@@ -130,7 +130,9 @@ foreach inst $resized {
     }
   }
 }
-foreach net [lsort -unique $touched] {
+# In the order of the nets' names, not of their handles, whose order follows memory addresses
+foreach net_name [lsort -unique [lmap net $touched {$net getName}]] {
+  set net [$block findNet $net_name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
