@@ -447,14 +447,14 @@ Each known weakness of the verification (Verification, Known weaknesses) stands 
      - The names change with each stitch: four names on routes 17 to 19.
    * - The project's IR solver runs (``make chip-placed-ir``, ``make ir-combined``) do not follow the upper grid.
      - Their node voltages did not change with every TopMetal1 or TopMetal2 shape removed from the placed database; the placed estimate read 0.699% on VDD where route 16's sign-off read 1.76% on one unfed rail. The sign-off's IR check is the measure of the routed grid.
-   * - The flow gives a different layout of the same files in another checkout at the same thread count.
-     - The release's first attempt and channel route 4 had equal netlists and placements, supply pins of eight buffers in another order after the tree stage, and different routing from there; ``rst_n`` into the channel's bank clock gate read -0.009 ns there against +0.007 ns on route 4. Fresh clones at one path gave one layout: the channel's routed database of release attempts 3 and 4 is the same file, byte for byte. The cause inside the tree stage is not found, so a rebuild at another path or on another machine gives another layout, to be judged on its own run. The ECOs size to a setup margin of 0.1 ns at both levels, so the verdict does not rest on that difference; the release run's chip setup of +0.081 ns moved 0.070 ns from route 19's +0.151 ns (release record).
+   * - The flow gave a different layout of the same files in another checkout or environment at the same thread count, up to commit 501f121.
+     - The channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses, so the port buffers of the next stage took other numbers and places. Release 1.0 (this layout) and chip route 19 are the two layouts it gave; the release run of 501f121 gave a third channel layout (SIGNOFF PASS, setup +0.125 ns, hold +0.028 ns). From 8424b7f the stitch and both ECOs take nets in name order, and the stitch stage gave one file from three folders and environments; no release run of that flow is made yet (layout reproducibility record).
    * - The capture port registers' clock spread lies near its limit.
      - 0.469 ns of 0.5 ns at the slow corner in the release run (``u_capture_regs``' ``frame_q`` 0.47 ns after the ``cap_clk`` register mean), 0.478 ns on route 19.
    * - No ECO step repairs the channel's hold.
      - +0.017 ns at the fast corner in the release run (``u_bank`` into ``u_control``'s ``lengths[19]`` scan input), +0.023 ns on route 5; the flow's hold margin alone sets it.
-   * - The sign-off's count of excepted endpoints takes the input pins of antenna diodes on nets under an exception, and the record check holds that count to the endpoint.
-     - 5,945 on route 19 with 417 diodes, 5,941 in the release run with 412; ``runs/signoff.csv`` holds the release run's count.
+   * - The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets, and the record check holds that count to the endpoint.
+     - 5,945 on route 19 with 417 diodes, 5,941 on release 1.0's layout with 412. Since 501f121 the reset exceptions end at the clocks, and the count no longer takes pins at which no check ends: 5,905 on release 1.0's layout (``runs/signoff.csv``); the three reset pads' pins, two partition-input diodes and one blocked bypass input left the exceptions, and no pin with a check.
    * - ``ev_data`` of the crossing FIFOs has no reset.
      - The channel takes it only with ``ev_valid``, which clears synchronously; the architecture listed it among the registers cleared synchronously.
    * - Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined.

@@ -305,10 +305,10 @@ Known weaknesses
 * The timed BIST fault of ``bistfail`` relies on a window of about a thousand cycles around its arm time.
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlists (``make gl-xcheck``) probes every register of both netlists after an idle reset and again after traffic, except the scan chains' lockup latches and the two groups of data registers that the plan allows an unknown value (Resets, Data registers after reset). Registers without a reset are not probed at all, and the registers that load from an SRAM read register in every cycle are checked only at the core edges at which their qualifier is set. Each exception is named in ``tb/xcheck/probes.py``, and a name that the netlist lacks stops the check. The traffic is short: both channels are calibrated from four events each and then take twelve events each, which gives the two records per channel that are checked bit by bit on ``hl_out_data``. Qualified reads reach MTIE intervals with m(k) up to 8 and TDEV intervals with m(k) up to 2 only, and no BIST run, no reset in traffic and no host table read is simulated in four states. The RTL check (``make xcheck-reset``) runs the same bench but probes only the registers with a reset behind the control outputs. The netlist check failed on a channel netlist with the reset of ``u_calibration.table_valid`` removed (642 register bits unknown after idle) and on one with ``u_mtie.range_valid`` held at 1 (192 unknown bits in the first record of each channel).
-* The flow does not give the same layout in every checkout. The release's first attempt, in a fresh clone at 8 threads, had the channel's netlist and detailed placement equal to channel route 4's, eight input buffers' supply pins in another order after the tree stage, and different routing from there on; ``rst_n`` into the bank's clock gate read -0.009 ns there against +0.007 ns on route 4. Two builds in one checkout gave the same routed database (chip routes 17 and 18), and so did two fresh clones at one path: release attempts 3 and 4 gave the same routed databases at both levels and the same final DEF and netlists. The cause inside the tree stage is not found, so a rebuild at another path or on another machine may give another layout. The ECOs at both levels size to a 0.1 ns setup margin, and only a release's own run counts for the release; the release run's chip setup read +0.081 ns where route 19, on another layout, read +0.151 ns.
+* Up to commit 501f121 the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses, and the next stage's port buffers followed that order (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order, and the stitch stage gave one file from three folders and environments; a pair of full builds of that flow in two environments is in the record as far as it ran, and no release run of it is made yet.
 * No ECO step repairs the channel's hold, so its margin is what the flow's hold repair leaves: +0.017 ns at the fast corner in the release run, +0.023 ns on channel route 5.
 * The capture port registers of the chip sit near the sign-off's port-skew limit: 0.469 ns of 0.5 ns at the slow corner in the release run (``frame_q`` 0.47 ns after the ``cap_clk`` register mean), 0.478 ns on route 19.
-* The sign-off's count of excepted endpoints takes the input pins of antenna diodes on nets under an exception, so it follows the router's diodes, and the record check holds it to the endpoint: 5,945 on route 19 (417 diodes), 5,941 in release attempt 3 (412), which failed that attempt's record check; ``runs/signoff.csv`` took the count of attempt 3's database before the release run.
+* The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout.
 * ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
 * Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined by the specification, and the design then converts the calibration table at one acknowledge timing and leaves it untouched at the others (Mutants, Survivors left). No test covers the case.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.

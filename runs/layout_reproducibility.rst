@@ -44,7 +44,8 @@ Two fresh clones of commit 2386259 were built side by side with ``make``, at the
      - as the channel's: ``route_eco.odb`` and ``final.odb`` differ in bytes and are equal by content; final DEF and
        netlists the same files, GDS the same by ``strmcmp``
 
-So no stage depends on the path, HOME, environment or locale on this machine. ``compare_builds.py`` on the two
+So in this pair no stage followed the path, HOME, environment or locale; the Cause below shows that this was chance.
+``compare_builds.py`` on the two
 build folders (build/ of A and of B) ended::
 
    37 files equal in bytes, 10 equal in content, 0 differ
@@ -77,39 +78,72 @@ with A's:
      - the two files differ from each other and from A's and B's, at the same offset (byte 17,889,402 of
        74,918,253); the edits, router markers and antenna rounds in the logs are the same
 
-The ECO database's bytes change from run to run in any environment, with the same content: the order in which its
-incremental detailed route writes some tables is not fixed. Nothing downstream reads that order: the final DEF, the
-netlists, the GDS and the partition's views come out the same.
+The ECO database's bytes changed from run to run in any environment, with the same content (Cause, below).
+Nothing downstream read that order: the final DEF, the netlists, the GDS and the partition's views came out the
+same.
 
-Which layout this machine gives
--------------------------------
+Which layout A and B gave
+-------------------------
 
-This machine gave release 1.0's layout, not route 19's: the channel's slack run before the ECO read setup -0.006 ns
+A and B gave release 1.0's layout, not route 19's: the channel's slack run before the ECO read setup -0.006 ns
 (``rst_n`` into ``u_bank``'s clock gate) and hold +0.022 ns, as release attempts 1 to 4; the chip's ECO moved capture
 setup from -0.221 to +0.149 ns with 3 gates, as attempts 3 and 4; the chip's exception count was 5,941 excepted
 endpoints, release 1.0's figure. Route 4's record gives router markers of 10,734, 2,160 and 1,485 in its first three
 iterations, where this machine's route gave 10,654, 2,182 and 1,531.
 
+A first conclusion, withdrawn
+-----------------------------
+
+The pairs above changed every property of the environment that was named and several of the process, and none
+changed a database before the ECO, so this record first concluded that the machine decides the layout, with the
+ECO's byte order as a separate effect of the router. The release run of commit 501f121 (below) disproved it.
+
+The release run of 501f121 against A
+------------------------------------
+
+``scripts/release.sh`` in a fresh clone at ``/var/cache/lohja-tia/release``, from 18:15, on this machine. Its
+channel came out with another layout than A's: SIGNOFF PASS with setup +0.125 ns and hold +0.028 ns, where A's
+layout (release 1.0's) gives +0.107 ns and +0.017 ns. Stage by stage against A: synthesis, floorplan, scan, power
+grid and global placement the same files; ``stitch.odb`` different, in 44 bytes from offset 664,727, with the same
+scan chains file and the same listing; ``detail.odb`` different in content: the port buffers ``input12103`` to
+``input12107`` in another order and place. That is the symptom that release attempt 1 saw after the tree stage.
+
+The stitch stage takes 7 s, so it was run on A's ``global.odb`` in several folders and environments:
+
+* the same folder and environment twice: the same file;
+* A's environment with another output folder: a different file;
+* five environments of the stage runner's kind that differ in locale, time zone or temporary folder: five files
+  equal to neither A's nor the release run's;
+* two environments with folders of different length, the same command: different files.
+
 Cause
 -----
 
-The Makefile, the stage runner and the stage scripts (read for every use of the environment, of file listings and
-of globbing) take, besides the committed files, only the kit, the flow's platform folder and the tools, by fixed
-paths, and every list of files that they build is sorted. The pairs above change every property of the
-environment that the issue named and several of the process (threads at the placement and tree stages, allocator,
-address layout, the C library's processor-dependent code), and none changed a database before the ECO. What differs
-between the two layouts is therefore the machine: on one machine the flow gives one layout, on the other the other,
-from the first stage that release attempt 1 saw differ (the channel's clock tree stage, with the same input
-placement). The builds of the other layout left no record of their processor or tool builds, so which property of
-the machine decides it (the processor model, or a different build of a tool on that machine's image) is not known.
-The flow cannot remove it, since it lies in the tools' results on a given machine.
+``flow/common/scan_stitch.tcl`` ends by removing the tie cells that drove the scan outputs, for each net in
+``lsort -unique $tied_nets``. The list holds OpenROAD object handles, whose text is the object's memory address,
+least significant byte first, so the sort follows the addresses. The addresses move with every allocation before
+them: the length of the build folder's path, the environment's size, and whatever else a machine's session holds.
+The removal order decides which free slots of the instance table the next stage's new cells take, so the detail
+stage's port buffers got other numbers and places, and everything after it followed. A and B matched by chance: the
+sort compares a few handles, and their order came out the same in both. Both ECO scripts destroyed the touched nets'
+wires in a sort of the same kind (``lsort -unique $touched``), which is why their databases' bytes changed from run
+to run.
+
+The fix takes each of these lists in the order of the nets' names (``lsort -unique`` over ``getName``, then
+``findNet``). With it, the stitch stage on A's ``global.odb`` gave one file, byte for byte, from three folders
+(``/var/cache/lohja-tia/exp/fx1``, a folder 48 characters longer, ``/tmp/fx3``) and three environments (C locale and
+an empty HOME; ``C.UTF-8``, ``/root`` and a 2,000-character variable; three extra variables); the old script gave two
+different files from two of them. No other sort or dictionary of the flow orders objects by their handles: the
+other ``lsort`` calls sort names or numbers, and the dictionaries keyed by handles keep their insertion order.
+``scripts/check_placed.tcl`` sorts handles in ``cone_sources`` to remove repeats; the check only asks whether a name
+is among them, so its verdict does not follow the order.
 
 Changes
 -------
 
 * ``flow/common/run_stage.sh`` runs every stage in a fixed environment: ``env -i`` with the caller's PATH, the kit
   and flow folders, an empty HOME inside the build, ``LC_ALL=C``, ``TZ=UTC`` and ``TMPDIR=/tmp``. The pairs above
-  showed no dependence on the environment, so this is a guard, not the fix. Each stage log now starts with the
+  did not show the dependence, which came through memory addresses (Cause); this is a guard, not the fix. Each stage log now starts with the
   machine (processor vendor, family, model and stepping, a hash of its feature flags, cores, memory, kernel) and the
   sha256 of the OpenROAD and Yosys programs, and the tools' hashes are inputs of the stage's stamp, so that a new
   tool build reruns the stage and the next pair of layouts can be traced to what differed.

@@ -91,7 +91,7 @@ Release 1.0 is commit 4e51dd1. Its release run was `scripts/release.sh` in a fre
 * The hand-off package of the run (`build/handoff`, integration notes) holds the manifest with both verdicts.
 * Earlier attempts stopped on a channel setup miss of 0.009 ns, on an antenna net after an ECO, and on the chip's record of excepted endpoints; each cause is fixed or recorded (release record).
 
-To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`). On one machine the build does not depend on the path, HOME, environment or locale: two clean builds that differed in all four gave the same databases up to the detailed routes and the same final DEF, netlists, views and GDS (`runs/layout_reproducibility.rst`). Another machine of the same kind has given another layout from the same commit; `scripts/compare_builds/compare_builds.py` compares two builds.
+To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`). Release 1.0's layout followed the checkout's path and environment: the channel's scan stitch removed tie cells in the order of a sort of object handles, which follow memory addresses, and a clean rebuild elsewhere got another layout and failed the chip's record check on the excepted-endpoint count (`runs/layout_reproducibility.rst`). Commit 8424b7f takes those nets in the order of their names, and the reset exceptions now end at the clocks, so the count no longer takes the router's antenna diodes. Release 1.0.1, the release run of that flow, is not made yet; until it is, a rebuild of 4e51dd1 gives either layout. `scripts/compare_builds/compare_builds.py` compares two builds.
 
 ## Layout of the repository
 
