@@ -118,6 +118,26 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, 0 antenna nets, LVS clean
      - 2208.00 x 895.86 um
      - release_1_0.rst
+   * - tia_channel
+     - pair A and B (commit 2386259, two clones in different folders and environments)
+     - ECO, GDS, views; slack-only run before the ECO
+     - -0.006 before the ECO (slack run, slow), as release 1.0
+     - -
+     - +0.022 fast before the ECO
+     - 0
+     - 0 router markers
+     - 2208.00 x 895.86 um
+     - layout_reproducibility.rst
+   * - tia_channel
+     - release run of commit 501f121 (before the stitch fix)
+     - ECO, GDS, full sign-off and ``--release``: SIGNOFF PASS in both
+     - +0.125 (sign-off, extracted, slow; ``u_bank`` into ``res_data[27]``)
+     - 0
+     - +0.028 fast
+     - 0
+     - 0 router markers, 0 deck markers, LVS clean
+     - 2208.00 x 895.86 um
+     - layout_reproducibility.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement

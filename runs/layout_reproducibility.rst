@@ -133,14 +133,48 @@ The fix takes each of these lists in the order of the nets' names (``lsort -uniq
 ``findNet``). With it, the stitch stage on A's ``global.odb`` gave one file, byte for byte, from three folders
 (``/var/cache/lohja-tia/exp/fx1``, a folder 48 characters longer, ``/tmp/fx3``) and three environments (C locale and
 an empty HOME; ``C.UTF-8``, ``/root`` and a 2,000-character variable; three extra variables); the old script gave two
-different files from two of them. No other sort or dictionary of the flow orders objects by their handles: the
+different files from two of them. The channel ECO with the fix, run twice from two checkouts on A's routed database
+and parasitics, gave the same ``route_eco.odb`` byte for byte (the same edits as before: one slew driver, setup
+-0.077 -> +0.103 ns in two steps), where four runs of the old script had given four files. No other sort or dictionary of the flow orders objects by their handles: the
 other ``lsort`` calls sort names or numbers, and the dictionaries keyed by handles keep their insertion order.
 ``scripts/check_placed.tcl`` sorts handles in ``cone_sources`` to remove repeats; the check only asks whether a name
 is among them, so its verdict does not follow the order.
 
+A pair of builds of the fixed flow
+----------------------------------
+
+Commit 8424b7f, two fresh clones built side by side from 20:40 with ``make channel-eco-parasitics``,
+``channel-abstract`` and ``signoff-chip-build`` at ``THREADS=8``: P1 at ``/var/cache/lohja-tia/fixA/lohja-tia`` in the
+session's environment, P2 at ``/var/cache/lohja-tia/fixB_other/deeper/path/lohja-tia`` started with ``env -i``, an
+empty HOME, ``LANG=C.UTF-8`` and a 3,000-character variable. The machine was loaded to about three times its cores by
+the release run of 501f121 and the ECO runs beside them (channel route 3,184 s and 3,206 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P1 against P2
+   * - channel synthesis to clock tree, detailed route
+     - the same files, byte for byte; ``stitch.odb`` is also the file that the stitch stage gave in the three
+       environments above
+   * - slack run for the ECO's parasitics
+     - the same figures: setup -0.056 ns (``rst_n`` into ``u_bank``'s clock gate), hold +0.025 ns at the fast corner;
+       a third channel layout, as expected from the new removal order
+   * - channel ECO (setup sizing -0.098 -> +0.102 ns in two steps, 0 antenna rounds, 0 router markers), finish,
+       extraction, views
+     - ``route_eco.odb`` and ``final.odb`` now the same files, byte for byte, as are the final DEF, both netlists, the
+       LEF and the three Liberty views; the GDS equal by ``strmcmp`` (its dates differ) and the four SPEF files equal
+       without their ``*DATE`` line. ``compare_builds.py`` listed 19 channel files equal in bytes and 5 in content
+   * - chip synthesis, floorplan, macros, scan (as far as the pair ran in this session)
+     - the same files; the chip's later stages, its ECO and the sign-off of either build did not run before the
+       session ended
+
 Changes
 -------
 
+* ``flow/common/scan_stitch.tcl``, ``flow/tia_channel/eco.tcl`` and ``flow/tia_chip/eco_route.tcl`` take their nets
+  in the order of the nets' names (Cause). This is the fix. It gives the channel a new layout (the pair above), so
+  release 1.0's figures do not carry over to the next release.
 * ``flow/common/run_stage.sh`` runs every stage in a fixed environment: ``env -i`` with the caller's PATH, the kit
   and flow folders, an empty HOME inside the build, ``LC_ALL=C``, ``TZ=UTC`` and ``TMPDIR=/tmp``. The pairs above
   did not show the dependence, which came through memory addresses (Cause); this is a guard, not the fix. Each stage log now starts with the
@@ -189,3 +223,13 @@ Chip ECO
 The chip's ECO made the same edits in A and B (the same ``eco_sizes_func.txt`` and ``eco_sizes_capture.txt``, 4 and 3
 gates, 0 router markers). Its database ``route_eco.odb`` differs in bytes from offset 15,198,438, as the channel's
 does, and the listings of the two databases (118,627 instances, 27,734 nets) are the same file.
+
+Not done in this record
+-----------------------
+
+* Release 1.0.1, a release run of the fixed flow, has not run: the pair of the fixed flow reached the chip's scan
+  stage when the session ended, and neither build was signed off. ``runs/signoff.csv`` still holds release 1.0's
+  figures, apart from the two exception counts above, so the record check will hold a release run of the new
+  layout to them until the release run renews them with ``--record``.
+* The chip's counts were taken on one layout only with the new exceptions (5,905 and 33,064 on A's database).
+
