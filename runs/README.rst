@@ -318,6 +318,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers outside the black boxes, 0 antenna nets, LVS clean
      - core 2388.96 um at 52.0%, die 3175.20 um
      - release_1_0.rst
+   * - tia_chip
+     - release run of commit 501f121 (before the stitch fix; its own channel views)
+     - ECO, filled and sealed GDS; SIGNOFF OPEN, 29 passed, only the routing tool row open; record 19 of 19 with 5,905 excepted endpoints
+     - +0.138 func and capture (``last_channel_q`` into ``u_result_input0``)
+     - 0
+     - +0.129 slow in capture (``hl_out_ready``), +0.074 fast
+     - 0
+     - DRC 3 of 3, LVS clean, antenna clean
+     - core 2388.96 um, die 3175.20 um
+     - layout_reproducibility.rst
 
 Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (release run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (release run).
 

@@ -116,6 +116,15 @@ The stitch stage takes 7 s, so it was run on A's ``global.odb`` in several folde
   equal to neither A's nor the release run's;
 * two environments with folders of different length, the same command: different files.
 
+The chip of that run, on its own channel views, also came out with another layout than A's, and its full sign-off
+ended ``SIGNOFF OPEN tia_chip (not signed off): 29 passed; open: routing`` at 22:14: setup +0.138 ns in func and
+capture (``last_channel_q`` into ``u_result_input0``'s ``head_q[25]``; release 1.0 +0.081 ns), hold +0.074 ns fast
+(``u_tap``'s ``u_done_sync``) and +0.129 ns slow in capture (``hl_out_ready``), power 143.06 mW, the routing tool
+row tried again and still failing on the 48 bond terminals only. The record check passed 19 of 19, with
+``excepted_endpoints=5905`` and ``timed_endpoints=33064``: the same counts as on A's layout, so with the new reset
+exceptions the counts no longer follow the layout. (Its ``--release`` run at the chip had not ended when this record
+was written; the channel's ended SIGNOFF PASS.)
+
 Cause
 -----
 
@@ -231,5 +240,4 @@ Not done in this record
   stage when the session ended, and neither build was signed off. ``runs/signoff.csv`` still holds release 1.0's
   figures, apart from the two exception counts above, so the record check will hold a release run of the new
   layout to them until the release run renews them with ``--record``.
-* The chip's counts were taken on one layout only with the new exceptions (5,905 and 33,064 on A's database).
 
