@@ -174,9 +174,10 @@ the release run of 501f121 and the ECO runs beside them (channel route 3,184 s a
      - ``route_eco.odb`` and ``final.odb`` now the same files, byte for byte, as are the final DEF, both netlists, the
        LEF and the three Liberty views; the GDS equal by ``strmcmp`` (its dates differ) and the four SPEF files equal
        without their ``*DATE`` line. ``compare_builds.py`` listed 19 channel files equal in bytes and 5 in content
-   * - chip synthesis, floorplan, macros, scan (as far as the pair ran in this session)
-     - the same files; the chip's later stages, its ECO and the sign-off of either build did not run before the
-       session ended
+   * - chip synthesis, floorplan, macros, scan, power grid, global placement, stitch, placement, clock tree and its
+       repairs, global route, detailed route (``route.odb`` at 22:37)
+     - the same files, byte for byte; the chip's finish, slack run, ECO and the sign-off of either build did not run
+       before the session ended
 
 Changes
 -------
@@ -236,8 +237,8 @@ does, and the listings of the two databases (118,627 instances, 27,734 nets) are
 Not done in this record
 -----------------------
 
-* Release 1.0.1, a release run of the fixed flow, has not run: the pair of the fixed flow reached the chip's scan
-  stage when the session ended, and neither build was signed off. ``runs/signoff.csv`` still holds release 1.0's
+* Release 1.0.1, a release run of the fixed flow, has not run: the pair of the fixed flow reached the chip's detailed
+  route when the session ended, and neither build was signed off. ``runs/signoff.csv`` still holds release 1.0's
   figures, apart from the two exception counts above, so the record check will hold a release run of the new
   layout to them until the release run renews them with ``--record``.
 
