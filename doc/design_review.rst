@@ -116,3 +116,101 @@ The bench runs that it names are runs of the sign-off's bench check, which passe
      - medium
      - While the table is invalid the fraction is the fine code times 128, and records carry the uncalibrated flag.
      - Bench runs ``workload`` (uncalibrated records) and ``bist`` (flag after the run). Pass.
+
+Zoning of the shared logic
+--------------------------
+
+The plan's section on the zones of the shared logic went through the same kind of review before its layout work.
+Its first form (units held in the spine and the south band by placement regions, targets at half of release 1.0's detours) gave Z1 to Z4, and the plan was rewritten on them.
+The rewritten section was then read by one reviewer with no part in it, given the requirements and the plan only, who worked cases through it and gave Z5 to Z16.
+The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and what has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Z1
+     - Route 13 held the event FIFOs and the command unit in placement regions: each region counted every blockage of the die as its own area, placement stopped with GPL-0305, and with cut rows in place of blockages it did not converge (overflow about 0.7 after 5,000 iterations).
+     - high
+     - Each side of ``u_ch1`` is placed in a pass of its own, with the other side's cells fixed where no bin counts them and the other side blocked, and then fixed; no region is used.
+     - ``make chip-global`` with a zone map: both passes converge on every trial; the third trial left 24 spine cells in the band, which the band's blockage during legalization removes (trial 4).
+   * - Z2
+     - The first map left 132 detour nets at the side channels and counted 169 spine-band nets from the ports, about 301 nets and 894 repeaters against a target of 224 and 665, and it assumed the host link outputs beside the band, although only ``hl_out_data[0]`` is.
+     - high
+     - The map comes from a committed crossing count by unit pair on the synthesized netlist with the pad positions (``make chip-crossings``), with the result path and result buffer in the spine's east end among the candidates; the targets are 250 nets and 750 repeaters.
+     - The count's table is in the plan: 298 nets on release 1.0.1's placement, 57 for the chosen map. The detour stage of the trials built chains for 77 to 83 nets with 419 to 473 repeaters.
+   * - Z3
+     - Moving the result inputs to the band swaps 70 head nets for 70 record-word nets through the 111 um strip above the result buffer's pins, where route 13 overflowed.
+     - high
+     - The result path and the result buffer move into the spine's east end, so no strip lies above the buffer's pins; ``south_strip`` (the band at 332.64 um, a 141.3 um strip) was counted and left 279 nets around the partitions.
+     - Global route of the zoned trials: no overflow on any edge (trials 1 to 3).
+   * - Z4
+     - ``head_valid`` leaves a result input in the spine, passes the packer's channel choice in the band and returns as ``pop``: two crossings in one cycle, the recurring worst func path.
+     - medium
+     - The result inputs and the packer share the result zone; ``make check-double-crossing`` fails on any func or bist path that runs through two chains.
+     - On release 1.0.1's placement the check lists 110 chain pairs with a func path, among them the packer's; on the third trial 15, all of them into the boundary-scan register or a capture-side reset, none on the result path. Not yet met.
+   * - Z5
+     - If the result buffer stood on ``u_ch0``'s result ports, at the top of the spine's east end, they could not be reached.
+     - high
+     - The plan now states the ports' span: every port of a partition lies on its spine edge between 517 and 1,504 um from the core's west edge, clear of the buffer (1,881.60 to 2,298.24 um).
+     - Global route of the trials reaches every partition pin without overflow; detailed route not run yet.
+   * - Z6
+     - The result buffer's clock must lead its registers by at least 0.75 ns at the slow corner and 0.36 ns at the fast one for the SRAM inputs' hold, and a move into the spine changes its branch.
+     - high
+     - Keep the lead that the clock stage sets and measure it at both corners on the zoned layout.
+     - Not run yet on a zoned layout; release 1.0.1 meets hold at both corners.
+   * - Z7
+     - The hl_gclk and hl_ogclk gates stay at the spine end of the west channel while the transmitter moves 2 mm east, so each gated branch gains about 1 ns of repeaters; the first trial showed five repeaters on hl_gclk ahead of its tree.
+     - high
+     - Place the link clock gates by their registers' centre and line up the zones of core_clk, hl_gclk and hl_ogclk; derive the output timing again on the zoned layout.
+     - Open. The trials kept the gate at the west channel; their output paths to ``hl_out_data`` had 0.4 ns or more of setup at placement.
+   * - Z8
+     - With the band at the keep-out's height, the west channel reaches the band through a slot of 3.26 um above the keep-out, about 6 tracks a layer.
+     - high
+     - Count the band's chains by channel and send them east where the slot cannot take them, or raise the band by three rows.
+     - Global route of trials 1 to 3: no overflow, with 24 to 31 chains on the west side in all; the slot's own usage has not been reported.
+   * - Z9
+     - The spine holds 98% of the shared logic and the result buffer with straps sized for about 55%, so its static drop may pass the top's 1.0% share.
+     - high
+     - Add TopMetal2 straps over the spine if the drop needs them, and state the load (1.25 times the larger of sustained and shift power).
+     - Open: no IR run on a zoned layout yet.
+   * - Z10
+     - Nothing holds the boundary between the result zone and the rest of the spine within the spine's pass, and the side channels are not blocked in it.
+     - medium
+     - Accepted: both zones lie on one side of ``u_ch1``, so a drift between them adds no crossing; the count on the placed trials is taken by place, not by map.
+     - ``CROSSINGS_MAP=placed`` on the trials' stitched databases (57 nets on the first).
+   * - Z11
+     - With the TAP in the band and boundary-scan cells in the spine, lining tck's zones up delays the TAP, and ``tdo``, launched on the falling edge, misses its output delay.
+     - medium
+     - tck's zones are not lined up with a zone map; the TAP takes only the band's west part beside the test pads.
+     - Trials 2 and 3: ``tdo`` at -0.66 and -0.71 ns before the fix; trial 4 runs with it.
+   * - Z12
+     - In test mode the cap_clk registers run on core_clk through their own tree, and a chain hop from a FIFO storage flop to ``ev_data`` gets no lockup latch.
+     - medium
+     - No change for the zones: the stitch puts a lockup latch at every change of clock source or edge along a chain, and the capture-mode hold repair covers these hops.
+     - Sign-off of release 1.0.1 (shift and capture hold) passes; not yet run on a zoned layout.
+   * - Z13
+     - The 152.64 um of rows below the buffer take its pins, the east channel's opening, ``u_ch1``'s result ports and cells at 38.7%, the shape that ran short on route 13.
+     - medium
+     - Judge every trial at global route and add a partial blockage there if the usage needs it.
+     - Global route of trials 1 to 3: no overflow.
+   * - Z14
+     - The zones' cell counts (18,766) do not match the size tables (16,119 cells without buffers and ties).
+     - low
+     - The count reads the floorplan's database, which holds the tie cells and the buffers that the RTL places by name; the table names its source.
+     - Counted, not compared line by line.
+   * - Z15
+     - With scan flops at their scan twins' area the channel starts at 62.6%, above the flow's 62% stop.
+     - low
+     - No change here: the channel's own floorplan counts its placed cells and is signed off at release 1.0.1.
+     - Channel sign-off of release 1.0.1.
+   * - Z16
+     - The map placed the buffer's east edge at 2,298.72 um while the partitions end at 2,298.24 um.
+     - low
+     - The map takes the partitions' place by the same expression as the macro stage.
+     - Trial 4 and later.

@@ -612,6 +612,108 @@ After global placement the flow therefore takes each FIFO output register and ea
 After the crossing rule and the gate copies it moves the cone's gates alone to the register's side, since the chains are stitched by then.
 Moving the whole event path and command unit into the spine instead overflowed global routing on every trial of route 13, and so did wider uses of the same rule (the core reset synchronizer placed in the spine, the FIFO storage registers' input gates): the strip between the result buffer's pins and ``u_ch1``, onto which the east channel opens, is one track short on a few edges whenever the south band's traffic grows.
 
+Zones of the shared logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 on, each unit of the shared logic has a zone, chosen from the data flow before placement, and placement keeps it there.
+Up to release 1.0.1, global placement spread the shared logic at one density over the spine and the south band, so spine units landed in the band and each net that they shared with the spine went around ``u_ch1``.
+On the release 1.0.1 run's placement the detour stage built chains for 355 nets with 1,311 repeaters.
+
+``make chip-crossings`` counts, for each zone map in ``flow/tia_chip/zones``, the nets that must go around a partition, by unit pair, from the synthesized netlist and the pad positions (``flow/tia_chip/crossings.tcl``).
+A unit is a module instance under ``u_shared``; the boundary-scan register's pad-side cells form one unit for each side.
+Synthesis names its gates flat, so a gate takes the unit of most of its loads, and a glue gate with an input and a load across ``u_ch1`` and most of its neighbours there moves to that side.
+On a map each cell stands at the point of its zone nearest to the pin across, so the count is what the map forces.
+Nets are grouped into chains and repeaters as the detour stage builds them.
+With ``CROSSINGS_MAP=placed`` the same script counts a placed database by the cells' places.
+
+.. list-table:: Nets around the partitions by map (synthesized netlist of the release 1.0.1 run)
+   :header-rows: 1
+
+   * - Map
+     - South band, spine (um)
+     - Nets
+     - Chains
+     - Repeaters (estimate)
+     - Chains over the strip above the result buffer
+   * - release 1.0.1 placement (placed count on its stitched database)
+     - 302.40, 294.84
+     - 298
+     - 398
+     - 1,200
+     - 181
+   * - ``south_strip``: result path around the result buffer in the band
+     - 332.64, 264.60
+     - 279
+     - 281
+     - 839
+     - 250
+   * - ``spine_east``: result path and result buffer in the spine's east end, test units in the band
+     - 253.26, 343.98
+     - 86
+     - 91
+     - 267
+     - 35
+   * - ``spine_east_bist``: as ``spine_east``, with the BIST control beside the result path
+     - 253.26, 343.98
+     - 57
+     - 60
+     - 174
+     - 16
+
+The strip column counts chains that leave the east channel into the south band; with the result buffer in the spine, no strip lies above its pins any more and the column only shows how much band traffic is left.
+``south_strip`` keeps the record words in the band: the result inputs read both partitions' result ports, which face the spine, and the command unit's settings feed the packer, the reader and the response queue, so 279 nets still go around.
+
+The chosen map is ``spine_east_bist``.
+
+.. list-table:: Zones of ``spine_east_bist`` (synthesized cells)
+   :header-rows: 1
+
+   * - Zone
+     - Box (um from the core's corner)
+     - Units
+     - Cells
+     - Density
+   * - result
+     - 1,582.08 to 2,388.96 across the spine
+     - result inputs, packer, reader, response queue, transmitter, result buffer wrapper and BIST engine, BIST control
+     - 4,954
+     - 38.7%
+   * - spine
+     - 0 to 1,582.08 across the spine
+     - capture front end, event FIFOs, host receiver, parser, command unit, clock divider, resets, boundary-scan cells of the west and north pads
+     - 13,392
+     - 39.6%
+   * - south
+     - 250 to 1,150 across the 253.26 um band
+     - TAP, boundary-scan register and its south pad cells
+     - 302
+     - 2.4%
+   * - east_pads
+     - the east channel beside ``u_ch1``
+     - boundary-scan muxes of the host link outputs
+     - 118
+     - 2.2%
+
+The south band is cut to the keep-out's height, 67 rows (253.26 um), which leaves a spine of 343.98 um.
+The result buffer stands at the top of the spine's east end, in R0 with its pins facing south, with its east edge on the partitions' east edge, so that the east channel still opens into the spine beside it (1,882.08 to 2,298.72 um across, 1,301.76 to 1,493.10 um up).
+Its 152.64 um of logic rows below it face ``u_ch1``'s result ports and the host link output pads.
+The result inputs and the packer's channel choice share the result zone, so ``head_valid`` and ``pop`` no longer go around ``u_ch1``.
+The test units take only the band's west part beside the test pads: spread over the whole band, the TAP's tck tree reached 4.8 ns and ``tdo`` missed its output delay by 0.66 ns on the second trial.
+The boundary-scan muxes of the host link outputs stand in the east channel beside their pads, which lie beside ``u_ch1``, so that neither the transmitter's data nor the TAP's controls go around twice to reach them.
+
+Global placement keeps the zones by placing each side of ``u_ch1`` in a pass of its own (``place_zones`` in ``flow/tia_chip/zones.tcl``).
+Every movable cell starts on an even grid over its zone's box.
+In the spine's pass the band's cells wait fixed just below the core, where no placement bin counts them, the band is blocked, and placement starts from the grid; the spine is then legalized with the band still blocked and fixed.
+In the band's pass every other cell is fixed at its legal place.
+The east channel's cells stand at the height of their pads.
+Placement regions are not used: on route 13 each region counted every blockage of the die as its own area and stopped with GPL-0305.
+Fixed cells must overlap neither one another nor a blockage, because placement counts such overlap as overflow that it can never remove: a first form that parked the other zones' cells inside blocked boxes started at an overflow of 23 to 73 and diverged.
+A single pass from the grid with nothing blocked let 2,489 of the spine's cells drift into the band.
+
+With a zone map, the detailed placement stage still moves cells left over a partition's edge rows to their own side (``settle_partition_cells``) and keeps ``settle_cones`` as a guard, while the crossing rule and the gate copies (``settle_crossing_cells``, ``split_zone_gates``) are left out, since they move or copy gates by their neighbours' side and so move the zones' edges.
+The detour stage then builds chains only for the nets that must cross.
+``make check-double-crossing`` walks from the end of every chain through combinational cells to the start of another, and fails on each such pair through which a func or bist path runs (in a session of its own for each mode).
+
 Clock trees
 ~~~~~~~~~~~
 

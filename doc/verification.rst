@@ -85,6 +85,12 @@ Own checks
    * - view annotation
      - ``make channel-abstract``
      - the channel's timing views are written only when every net of the routed partition has parasitics (dummy clock loads aside)
+   * - double crossings
+     - ``make check-double-crossing``
+     - on a chip database with detour chains, every pair of chains joined through combinational cells alone, failing on each pair that a func or a bist path runs through (one session for each mode); written for the zoned layouts, not part of ``make signoff`` yet
+   * - nets around the partitions
+     - ``make chip-crossings``, ``make chip-detour-count``
+     - counts, not checks: nets around a partition by unit pair for each zone map and for a placed database; nets feeding detour chains and their repeaters on a built database
 
 Each of these was seen to fail on a bad input: a flipped expected word, an RTL copy with a reset removed, a wrong setting, an edited chain file.
 The later checks were seen to fail as follows.
@@ -93,6 +99,8 @@ The later checks were seen to fail as follows.
 ``check-chip-routing`` failed on chip route 18's final database with one net of a single TopMetal1 segment added ("1 of 27684 routed signal nets above Metal5") and on a missing database; it passes on route 18 itself (27,683 routed signal nets, 48 pins on bond terminals).
 ``check-bist-clock`` failed on a database in which one SRAM's ``A_BIST_CLK`` was moved to a net of its own and another's ``A_DLY`` was tied low.
 The view annotation check stopped on a SPEF with one net removed.
+``check-double-crossing`` fails on release 1.0.1's placed database (110 chain pairs with a func path, among them ``u_transmitter``'s ``index_q[1]`` to ``offer_data_q``) and on every zoned trial so far (13 to 34 pairs, the latest all into the boundary-scan register or a capture-side reset), and it stops on a database with no chain.
+``chip-crossings`` stopped on a map whose last zone took only the event FIFOs ("the zone map gives unit deserializer no zone"), and ``chip-detour-count`` on a database with no chain buffer and on a missing database.
 The chip ECO (``make chip-eco``) stops in the same way: fed route 14's slow parasitics with the net of ``wire3542`` removed, its first session stopped with "nets without parasitics: wire3542/X".
 Up to chip route 13, ``flat-timing`` read the kit's standard-cell Liberty under ``libs.ref``, a later revision (0.1.4) than the copy in the flow's platform (0.1.3) that the flow and the sign-off read, with pin capacitances and delays a few percent higher; that alone made the channel's calibration path 0.33 ns slower flat than in the channel's sign-off (-0.207 against +0.143 ns). It now reads the flow's copy (``FLAT_STDCELL_LIB_DIR``), and on route 13 with its ECO it reads that path at +0.143 ns, as the channel's sign-off does.
 

@@ -88,8 +88,14 @@ puts "clock nets with a tree: [join $tree_nets {, }]"
 source $::env(CHIP_FLOW)/detours.tcl
 set geometry [detour_geometry]
 proc sink_zone {x y} {
-    global geometry
+    global geometry zone_map
     set zone [detour_zone $geometry $x $y]
+    # With a zone map, sinks in a side channel beside u_ch1 (the host link outputs' boundary-scan cells) get a tree
+    # of their own: taken into the band's tck tree, they stretched it to the east channel, 4.8 ns deep.
+    if {$zone_map ne "" && $zone in {west east} && $y > [dict get $geometry lower_bottom]
+        && $y < [dict get $geometry lower_top]} {
+        return $zone
+    }
     if {$zone in {west east inside}} {
         set zone [expr {$y >= [dict get $geometry lower_top] ? "spine" : "south"}]
         if {$y >= [dict get $geometry upper_top]} {
@@ -344,6 +350,16 @@ dict for {name buffers} $zone_buffers {
         continue
     }
     set clock [get_full_name [lindex $clocks 0]]
+
+    # Leave tck's zones apart with a zone map
+    # The TAP stays in the band while the boundary-scan cells follow their pads into the spine, and lining the band
+    # up with them delayed the TAP by about 2 ns: tdo leaves on the falling edge, and its half period less the 15 ns
+    # output delay was then 0.7 ns short. The hops between the zones carry a chain of repeaters, about 1 ns, against
+    # the skew, and hold repair covers what is left.
+    if {$zone_map ne "" && $clock eq "tck"} {
+        puts "zone tree: tck zones left apart"
+        continue
+    }
     foreach round {1 2 3} {
         sta::worst_slack_cmd max
         set means [dict create]

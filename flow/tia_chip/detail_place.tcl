@@ -36,13 +36,19 @@ set signal_nets [lmap net [$block getNets] {
 puts "detours: [dict size $clock_nets] clock nets left to the tree"
 settle_partition_cells
 detailed_placement -max_displacement {2000 300}
-settle_crossing_cells
-detailed_placement -max_displacement {2000 300}
-split_zone_gates $signal_nets
-set signal_nets [lmap net [$block getNets] {
-    expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]
-        && ![dict exists $clock_nets [$net getName]] ? $net : [continue]}
-}]
+# With a zone map, placement itself keeps each unit on its side of u_ch1 (zones.tcl), and the crossing rule and the
+# gate copies below, which move or copy gates by their neighbours' sides, would move the zones' edges: on the first
+# zoned trial they moved two of the host receiver's gates into the south band beside the TAP and copied five of the
+# TAP's gates into the spine, and each of those paths went around u_ch1 twice.
+if {$zone_map eq ""} {
+    settle_crossing_cells
+    detailed_placement -max_displacement {2000 300}
+    split_zone_gates $signal_nets
+    set signal_nets [lmap net [$block getNets] {
+        expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]
+            && ![dict exists $clock_nets [$net getName]] ? $net : [continue]}
+    }]
+}
 # The crossing rule and the gate copies above can split a multiplexer tree again, so its cones are settled once
 # more (see settle_cones) before the chains are built.
 settle_cones [mux_registers] 0

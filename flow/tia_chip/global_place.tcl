@@ -132,7 +132,15 @@ puts "link clock gate [$link_gate getName] at [lmap value [$link_gate getLocatio
 # Placement is not timing driven: with the channel abstract loaded, the second timing-driven pass stops on an
 # assertion in the timer (std::vector<sta::Delay> index, signal 6), with or without the forwarded clock latency.
 # Timing is repaired after detailed placement instead.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# With a zone map, each zone of the shared logic is placed in a pass of its own (zones.tcl, place_zones).
+if {$zone_map ne ""} {
+    source $::env(CHIP_FLOW)/zones.tcl
+    read_zone_map $block $::env(CHIP_FLOW)/zones/$zone_map.tcl
+    set unit [zone_units $block]
+    place_zones $block $unit [cell_zones $block $unit] 0.60
+} else {
+    global_placement -density 0.60 -pad_left 1 -pad_right 1
+}
 
 # Keep multiplexers on one side of u_ch1
 # The event FIFOs' read multiplexers and the command unit's shared read each stay on one side of u_ch1 (see

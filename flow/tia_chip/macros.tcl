@@ -33,7 +33,17 @@ set ram_width [ord::dbu_to_microns [[$result_ram getMaster] getWidth]]
 set ram_height [ord::dbu_to_microns [[$result_ram getMaster] getHeight]]
 
 # Size the south band and the spine
-set band_height [expr {ceil(max($keepout_size, $ram_height + $ram_logic_strip) / $row_height) * $row_height}]
+# Without a zone map the band holds the result buffer with a strip of logic above its pins; a zone map sets the
+# band's height and the buffer's place itself (zones.tcl).
+if {$zone_map ne ""} {
+    source $::env(CHIP_FLOW)/zones.tcl
+    read_zone_map $block $::env(CHIP_FLOW)/zones/$zone_map.tcl
+    if {$band_height < $keepout_size || abs($band_height / $row_height - round($band_height / $row_height)) > 1e-6} {
+        error [format "zone map's south band of %.2f um is below the keep-out or off the rows" $band_height]
+    }
+} else {
+    set band_height [expr {ceil(max($keepout_size, $ram_height + $ram_logic_strip) / $row_height) * $row_height}]
+}
 set spine_height [expr {$core_top - $core_bottom - $band_height - 2 * $channel_height}]
 puts [format "rows: south band %.2f um, u_ch1 %.2f um, spine %.2f um, u_ch0 %.2f um" \
     $band_height $channel_height $spine_height $channel_height]
@@ -58,12 +68,21 @@ puts [format "u_ch0 R0 at (%.2f, %.2f), u_ch1 MX at (%.2f, %.2f), %.2f um routin
     $channel_x $north_y $channel_x $south_y $routing_channel]
 
 # Place the result buffer
-# It sits in the south-east corner beside the host link pads, mirrored so that its pins face its logic above it.
-set ram_x [snap [expr {$core_right - $ram_width}] $site_width]
-$result_ram setOrient MX
-$result_ram setLocation [um $ram_x] [um $core_bottom]
+# Without a zone map it sits in the south-east corner beside the host link pads, mirrored so that its pins face its
+# logic above it; a zone map gives its box and the side its pins face (R0 faces them south).
+if {$zone_map ne ""} {
+    set ram_x [snap [expr {$core_left + [lindex $ram_box 0]}] $site_width]
+    set ram_y [expr {$core_bottom + [lindex $ram_box 1]}]
+    set ram_orient [expr {$ram_pins_up ? "MX" : "R0"}]
+} else {
+    set ram_x [snap [expr {$core_right - $ram_width}] $site_width]
+    set ram_y $core_bottom
+    set ram_orient MX
+}
+$result_ram setOrient $ram_orient
+$result_ram setLocation [um $ram_x] [um $ram_y]
 $result_ram setPlacementStatus FIRM
-puts [format "result buffer MX at (%.2f, %.2f)" $ram_x $core_bottom]
+puts [format "result buffer %s at (%.2f, %.2f)" $ram_orient $ram_x $ram_y]
 
 # Block the south-west keep-out
 # The process monitor that bins parts goes here, so nothing is placed or routed in it on any layer.

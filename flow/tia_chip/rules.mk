@@ -22,11 +22,14 @@ CHIP_TIMED = $(CHIP_COMMON) $(CHIP_SDC)
 # that holds the partitions, or a side in um. The partition outline is drawn so that the utilization side holds it.
 CHIP_CORE_SIDE ?= utilization
 CHANNEL_DB ?= $(CHANNEL_BUILD)/detail.odb
+# A zone map of flow/tia_chip/zones for a trial; empty takes the one that the settings name
+CHIP_ZONE_MAP ?=
+CHIP_ZONES = flow/tia_chip/zones.tcl $(sort $(wildcard flow/tia_chip/zones/*.tcl))
 
 CHIP_ENV = env CHIP_FLOW=$(CURDIR)/flow/tia_chip CHIP_BUILD=$(abspath $(CHIP_BUILD)) \
   CHANNEL_ABSTRACT=$(abspath $(CHANNEL_ABSTRACT)) CHANNEL_CHAINS=$(abspath $(CHANNEL_CHAINS)) \
   CHIP_SDC=$(CURDIR)/$(CHIP_SDC) CHIP_NETLIST=$(abspath $(CHIP_BUILD))/synth.v \
-  CHIP_CORE_SIDE=$(CHIP_CORE_SIDE) \
+  CHIP_CORE_SIDE=$(CHIP_CORE_SIDE) TIA_ZONE_MAP=$(CHIP_ZONE_MAP) \
   CHANNEL_AREA_FILE=$(abspath $(CHIP_BUILD))/channel_area.txt \
   FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 CHIP_OPENROAD = $(CHIP_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
@@ -66,7 +69,7 @@ chip-floorplan: chip-synth chip-channel-area
 # Place the partitions, the result buffer and the blockages
 chip-macros: chip-floorplan
 	@$(STAGE) chip-macros $(CHIP_BUILD)/stamps/macros $(CHIP_BUILD)/logs/macros.log \
-	  $(CHIP_BUILD)/floorplan.odb $(CHIP_COMMON) flow/tia_chip/macros.tcl -- \
+	  $(CHIP_BUILD)/floorplan.odb $(CHIP_COMMON) $(CHIP_ZONES) flow/tia_chip/macros.tcl -- \
 	  $(CHIP_OPENROAD) flow/tia_chip/macros.tcl
 
 # Replace flops by scan flops ahead of the grid
@@ -84,7 +87,7 @@ chip-pdn: chip-scan
 # Place the capture registers and spread the rest
 chip-global: chip-pdn
 	@$(STAGE) chip-global $(CHIP_BUILD)/stamps/global_place $(CHIP_BUILD)/logs/global_place.log \
-	  $(CHIP_BUILD)/pdn.odb $(CHIP_TIMED) flow/tia_chip/global_place.tcl -- \
+	  $(CHIP_BUILD)/pdn.odb $(CHIP_TIMED) $(CHIP_ZONES) flow/tia_chip/global_place.tcl flow/tia_chip/detours.tcl -- \
 	  $(CHIP_OPENROAD) flow/tia_chip/global_place.tcl
 
 # Stitch the chains by location
@@ -143,3 +146,47 @@ clean-chip:
 	rm -rf $(CHIP_BUILD)
 
 -include flow/tia_chip/backend.mk
+
+# Count the nets that must go around a partition, for the placed chip and for each zone map
+# The maps are counted on the database with the pads and partitions placed; the placed count reads the database
+# that the detour stage starts from (CROSSINGS_PLACED_DB names another). Reports in build/tia_chip/crossings.
+CROSSINGS_PLACED_DB ?= $(CHIP_BUILD)/stitch.odb
+.PHONY: chip-crossings
+chip-crossings:
+	@mkdir -p $(CHIP_BUILD)/crossings
+	@for map in $(CHIP_ZONES); do \
+	  case $$map in */zones/*) ;; *) continue ;; esac; \
+	  name=$$(basename $$map .tcl); \
+	  $(CHIP_ENV) CROSSINGS_DB=$(abspath $(CHIP_BUILD))/macros.odb CROSSINGS_MAP=$(CURDIR)/$$map \
+	    CROSSINGS_OUT=$(abspath $(CHIP_BUILD))/crossings/$$name.txt \
+	    $(OPENROAD) -no_init -exit -threads 1 flow/tia_chip/crossings.tcl > $(CHIP_BUILD)/crossings/$$name.log 2>&1 \
+	    || { tail -20 $(CHIP_BUILD)/crossings/$$name.log; exit 1; }; \
+	  head -5 $(CHIP_BUILD)/crossings/$$name.txt; \
+	done
+	@if [ -f $(CROSSINGS_PLACED_DB) ]; then \
+	  $(CHIP_ENV) CROSSINGS_DB=$(abspath $(CROSSINGS_PLACED_DB)) CROSSINGS_MAP=placed \
+	    CROSSINGS_OUT=$(abspath $(CHIP_BUILD))/crossings/placed.txt \
+	    $(OPENROAD) -no_init -exit -threads 1 flow/tia_chip/crossings.tcl > $(CHIP_BUILD)/crossings/placed.log 2>&1 \
+	    || { tail -20 $(CHIP_BUILD)/crossings/placed.log; exit 1; }; \
+	  head -5 $(CHIP_BUILD)/crossings/placed.txt; \
+	else echo "chip-crossings: no placed database $(CROSSINGS_PLACED_DB)" >&2; exit 1; fi
+
+# Count the nets around the partitions and their repeaters on a built database (the final one unless DETOUR_DB names
+# another)
+DETOUR_DB ?= $(CHIP_BUILD)/final.odb
+.PHONY: chip-detour-count
+chip-detour-count:
+	@mkdir -p $(CHIP_BUILD)/crossings
+	@DETOUR_DB=$(abspath $(DETOUR_DB)) $(OPENROAD) -no_init -exit -threads 1 flow/tia_chip/detour_count.tcl \
+	  > $(CHIP_BUILD)/crossings/detour_count.log 2>&1 || { tail -5 $(CHIP_BUILD)/crossings/detour_count.log; exit 1; }
+	@grep "^detours:" $(CHIP_BUILD)/crossings/detour_count.log
+
+# Find func and bist paths that go around a partition twice in one cycle, one session for each mode
+CHECK_CROSSING_DB ?= $(CHIP_BUILD)/final.odb
+.PHONY: check-double-crossing
+check-double-crossing:
+	@test -f scripts/check_double_crossing.tcl || { echo "check-double-crossing: script missing" >&2; exit 1; }
+	@for mode in func bist; do \
+	  $(CHIP_ENV) TIA_DB=$(abspath $(CHECK_CROSSING_DB)) TIA_MODE=$$mode \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_double_crossing.tcl || exit 1; \
+	done

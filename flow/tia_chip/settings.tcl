@@ -4,6 +4,14 @@
 set core_utilization 0.52
 set pin_side_halo 20.0
 
+# Zones of the shared logic
+# A map in zones/ gives each unit of the shared logic a zone, placed in a pass of its own (zones.tcl); empty for
+# release 1.0's single global placement. TIA_ZONE_MAP overrides it for a trial.
+set zone_map ""
+if {[info exists ::env(TIA_ZONE_MAP)] && $::env(TIA_ZONE_MAP) ne ""} {
+    set zone_map $::env(TIA_ZONE_MAP)
+}
+
 # Routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5

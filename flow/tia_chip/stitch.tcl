@@ -141,11 +141,41 @@ foreach unit $units {
 }
 lappend strips $strip
 
+# Give every strip a rising core_clk flop to end on
+# With the shared logic placed by zone, the capture front end's cap_clk flops fill the spine's west end, and the
+# westmost strip held none. Such a strip swaps its flop nearest the next strip for that strip's core_clk flop
+# nearest to it, so that the counts stay as cut.
+set core_key [list [[[[find_inst u_pad_core_clk] findITerm p2c] getNet] getName] 0]
+proc on_core_clk {unit} {
+    global core_key second_of
+    return [expr {![dict exists $second_of $unit] && [clock_source [$unit findITerm CLK]] eq $core_key}]
+}
+for {set index 0} {$index < [llength $strips]} {incr index} {
+    set strip [lindex $strips $index]
+    if {[llength [lmap unit $strip {expr {[on_core_clk $unit] ? $unit : [continue]}}]]} {
+        continue
+    }
+    set neighbour [expr {$index + 1 < [llength $strips] ? $index + 1 : $index - 1}]
+    set other [lindex $strips $neighbour]
+    set toward [expr {$neighbour > $index ? 1 : -1}]
+    set give [lindex [lsort -integer -index 1 [lmap unit $strip {
+        expr {[dict exists $second_of $unit] ? [continue] : [list $unit [expr {-$toward * [lindex [center $unit] 0]}]]}
+    }]] 0 0]
+    set take [lindex [lsort -integer -index 1 [lmap unit $other {
+        expr {[on_core_clk $unit] ? [list $unit [expr {$toward * [lindex [center $unit] 0]}]] : [continue]}
+    }]] 0 0]
+    if {$give eq "" || $take eq ""} {
+        error "strip $index holds no rising core_clk flop and strip $neighbour has none to give"
+    }
+    lset strips $index [lmap unit $strip {expr {$unit eq $give ? $take : $unit}}]
+    lset strips $neighbour [lmap unit $other {expr {$unit eq $take ? $give : $unit}}]
+    puts "stitch: strip $index takes [$take getName] from strip $neighbour for [$give getName]"
+}
+
 # Order each strip
 # Within a strip the flops are grouped by clock source and edge, so that a lockup latch is needed only where the
 # group changes. The core_clk group comes last, so that every chain ends on a rising core_clk flop and hl_out_data
 # changes early in the shift cycle. A chain that ended on a falling-edge latch left the tester 8 ns short.
-set core_key [list [[[[find_inst u_pad_core_clk] findITerm p2c] getNet] getName] 0]
 set segments {}
 foreach strip $strips {
     set keyed {}
