@@ -58,6 +58,7 @@ CHIP_ECO_ENV = env CHIP_ECO_SLOW_SPEF=$(abspath $(CHIP_ECO_SLOW_SPEF)) CHIP_ECO_
 .PHONY: chip-eco-parasitics chip-eco
 chip-eco-parasitics:
 	$(MAKE) --no-print-directory chip-finish CHIP_FINISH_FROM=route
+	@mkdir -p $(dir $(CHIP_ECO_SIGNOFF))
 	-signoff run signoff/tia_chip.toml --only slack --out $(CHIP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) \
 	  | tee $(CHIP_ECO_SIGNOFF).txt
 	@test -s $(CHIP_ECO_SLOW_SPEF) && test -s $(CHIP_ECO_SPEF) || \
