@@ -138,7 +138,7 @@ The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and
      - Route 13 held the event FIFOs and the command unit in placement regions: each region counted every blockage of the die as its own area, placement stopped with GPL-0305, and with cut rows in place of blockages it did not converge (overflow about 0.7 after 5,000 iterations).
      - high
      - Each side of ``u_ch1`` is placed in a pass of its own, with the other side's cells fixed where no bin counts them and the other side blocked, and then fixed; no region is used.
-     - ``make chip-global`` with a zone map: both passes converge on every trial; the third trial left 24 spine cells in the band, which the band's blockage during legalization removes (trial 4).
+     - ``make chip-global`` with a zone map: both passes converge on every trial from the second form on; the third trial left 24 spine cells in the band, which the band's blockage during legalization removes from trial 4 on.
    * - Z2
      - The first map left 132 detour nets at the side channels and counted 169 spine-band nets from the ports, about 301 nets and 894 repeaters against a target of 224 and 665, and it assumed the host link outputs beside the band, although only ``hl_out_data[0]`` is.
      - high
@@ -148,17 +148,17 @@ The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and
      - Moving the result inputs to the band swaps 70 head nets for 70 record-word nets through the 111 um strip above the result buffer's pins, where route 13 overflowed.
      - high
      - The result path and the result buffer move into the spine's east end, so no strip lies above the buffer's pins; ``south_strip`` (the band at 332.64 um, a 141.3 um strip) was counted and left 279 nets around the partitions.
-     - Global route of the zoned trials: no overflow on any edge (trials 1 to 3).
+     - Global route of the zoned trials: no overflow on any edge (trials 1 to 6).
    * - Z4
      - ``head_valid`` leaves a result input in the spine, passes the packer's channel choice in the band and returns as ``pop``: two crossings in one cycle, the recurring worst func path.
      - medium
      - The result inputs and the packer share the result zone; ``make check-double-crossing`` fails on any func or bist path that runs through two chains.
-     - On release 1.0.1's placement the check lists 110 chain pairs with a func path, among them the packer's; on the third trial 15, all of them into the boundary-scan register or a capture-side reset, none on the result path. Not yet met.
+     - On release 1.0.1's placement the check lists 110 chain pairs with a func path, among them the transmitter's; on trial 6, 16, all into the boundary-scan register (tck) or one capture-side reset, none on the result path. The sign-off slack run of trial 6's routed chip, before the ECO, reads +0.144 ns as the worst func path (``hl_out_data[4]``), so the result path meets +0.1 ns there. The check itself is not met yet.
    * - Z5
      - If the result buffer stood on ``u_ch0``'s result ports, at the top of the spine's east end, they could not be reached.
      - high
      - The plan now states the ports' span: every port of a partition lies on its spine edge between 517 and 1,504 um from the core's west edge, clear of the buffer (1,881.60 to 2,298.24 um).
-     - Global route of the trials reaches every partition pin without overflow; detailed route not run yet.
+     - Trial 6 routed with 0 router markers; LVS of trial 6 failed only on its empty channel cell (the channel's GDS was missing when its finish ran); not run again.
    * - Z6
      - The result buffer's clock must lead its registers by at least 0.75 ns at the slow corner and 0.36 ns at the fast one for the SRAM inputs' hold, and a move into the spine changes its branch.
      - high
@@ -173,12 +173,12 @@ The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and
      - With the band at the keep-out's height, the west channel reaches the band through a slot of 3.26 um above the keep-out, about 6 tracks a layer.
      - high
      - Count the band's chains by channel and send them east where the slot cannot take them, or raise the band by three rows.
-     - Global route of trials 1 to 3: no overflow, with 24 to 31 chains on the west side in all; the slot's own usage has not been reported.
+     - Global route of trials 1 to 6: no overflow; the slot's own usage has not been reported.
    * - Z9
      - The spine holds 98% of the shared logic and the result buffer with straps sized for about 55%, so its static drop may pass the top's 1.0% share.
      - high
      - Add TopMetal2 straps over the spine if the drop needs them, and state the load (1.25 times the larger of sustained and shift power).
-     - Open: no IR run on a zoned layout yet.
+     - Sign-off of trial 6: 0.73% on VDD and 0.76% on VSS at functional power, within the top's 1.0% share; ``make ir-combined`` not run on it.
    * - Z10
      - Nothing holds the boundary between the result zone and the rest of the spine within the spine's pass, and the side channels are not blocked in it.
      - medium
@@ -188,7 +188,7 @@ The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and
      - With the TAP in the band and boundary-scan cells in the spine, lining tck's zones up delays the TAP, and ``tdo``, launched on the falling edge, misses its output delay.
      - medium
      - tck's zones are not lined up with a zone map; the TAP takes only the band's west part beside the test pads.
-     - Trials 2 and 3: ``tdo`` at -0.66 and -0.71 ns before the fix; trial 4 runs with it.
+     - Trials 2 to 5: ``tdo`` at -0.60 to -0.71 ns; with the side channels' sinks on trees of their own too (trial 6) every mode meets setup in the sign-off slack run (+0.144 ns).
    * - Z12
      - In test mode the cap_clk registers run on core_clk through their own tree, and a chain hop from a FIFO storage flop to ``ev_data`` gets no lockup latch.
      - medium
@@ -198,7 +198,7 @@ The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and
      - The 152.64 um of rows below the buffer take its pins, the east channel's opening, ``u_ch1``'s result ports and cells at 38.7%, the shape that ran short on route 13.
      - medium
      - Judge every trial at global route and add a partial blockage there if the usage needs it.
-     - Global route of trials 1 to 3: no overflow.
+     - Global route of trials 1 to 6: no overflow (7.53% of the resources on trial 6).
    * - Z14
      - The zones' cell counts (18,766) do not match the size tables (16,119 cells without buffers and ties).
      - low
@@ -213,4 +213,4 @@ The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and
      - The map placed the buffer's east edge at 2,298.72 um while the partitions end at 2,298.24 um.
      - low
      - The map takes the partitions' place by the same expression as the macro stage.
-     - Trial 4 and later.
+     - Trial 5 and later.

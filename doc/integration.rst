@@ -7,7 +7,7 @@ You can connect the chip on a board, test it on the test floor, and take its lay
 Ports, packets and registers are specified in the Lohja-TIA interface document, and the reasons behind the clocks, resets and test structures in the Lohja-TIA plan.
 
 The design is not signed off.
-The package of release 1.0 comes from the release run, one clean ``make signoff`` of commit 4e51dd1 in a fresh clone (release record, Attempt 4).
+The package of release 1.0.1 comes from its release run, one clean ``make signoff`` of commit a45bb18 in a fresh clone (release 1.0.1 record).
 In that run the chip's sign-off ended SIGNOFF OPEN with 29 checks passed: slack is met in every mode and corner, and only the routing tool row is open (Open items); ``signoff run --release`` fails the chip on that row alone, since the release bars admit no open item. The channel's sign-off ended SIGNOFF PASS, with ``--release`` too.
 The chip has a core of 2,388.96 um and a die of 3,175.20 um, sized for 52% with the scan flops counted. The figures in these notes name the run they come from; "the release run" is the one above.
 The package's manifest records the verdicts of the sign-off runs that judged its own layouts.
@@ -447,14 +447,14 @@ Each known weakness of the verification (Verification, Known weaknesses) stands 
      - The names change with each stitch: four names on routes 17 to 19.
    * - The project's IR solver runs (``make chip-placed-ir``, ``make ir-combined``) do not follow the upper grid.
      - Their node voltages did not change with every TopMetal1 or TopMetal2 shape removed from the placed database; the placed estimate read 0.699% on VDD where route 16's sign-off read 1.76% on one unfed rail. The sign-off's IR check is the measure of the routed grid.
-   * - The flow gave a different layout of the same files in another checkout or environment at the same thread count, up to commit 501f121.
-     - The channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses, so the port buffers of the next stage took other numbers and places. Release 1.0 (this layout) and chip route 19 are the two layouts it gave; the release run of 501f121 gave a third channel layout (SIGNOFF PASS, setup +0.125 ns, hold +0.028 ns). From 8424b7f the stitch and both ECOs take nets in name order, and the stitch stage gave one file from three folders and environments; no release run of that flow is made yet (layout reproducibility record).
+   * - The flow gave a different layout of the same files in another checkout or environment at the same thread count, up to commit 501f121 (release 1.0).
+     - The channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses. From 8424b7f the stitch and both ECOs take nets in name order. In release 1.0.1 two clean builds in different folders and environments gave the same databases of both levels byte for byte through the chip's final database; a build at another thread count is not covered (release 1.0.1 record).
    * - The capture port registers' clock spread lies near its limit.
-     - 0.469 ns of 0.5 ns at the slow corner in the release run (``u_capture_regs``' ``frame_q`` 0.47 ns after the ``cap_clk`` register mean), 0.478 ns on route 19.
+     - 0.475 ns of 0.5 ns at the slow corner in the release 1.0.1 run (``u_capture_regs``' ``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's, 0.478 ns on route 19.
    * - No ECO step repairs the channel's hold.
-     - +0.017 ns at the fast corner in the release run (``u_bank`` into ``u_control``'s ``lengths[19]`` scan input), +0.023 ns on route 5; the flow's hold margin alone sets it.
+     - +0.021 ns at the fast corner in the release 1.0.1 run, +0.017 ns in release 1.0's, +0.023 ns on route 5; the flow's hold margin alone sets it.
    * - The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets, and the record check holds that count to the endpoint.
-     - 5,945 on route 19 with 417 diodes, 5,941 on release 1.0's layout with 412. Since 501f121 the reset exceptions end at the clocks, and the count no longer takes pins at which no check ends: 5,905 on release 1.0's layout (``runs/signoff.csv``); the three reset pads' pins, two partition-input diodes and one blocked bypass input left the exceptions, and no pin with a check.
+     - 5,945 on route 19 with 417 diodes, 5,941 on release 1.0's layout with 412. Since 501f121 the reset exceptions end at the clocks, and the count no longer takes pins at which no check ends: 5,905 on release 1.0's layout and on release 1.0.1's (``runs/signoff.csv``); the three reset pads' pins, two partition-input diodes and one blocked bypass input left the exceptions, and no pin with a check.
    * - ``ev_data`` of the crossing FIFOs has no reset.
      - The channel takes it only with ``ev_valid``, which clears synchronously; the architecture listed it among the registers cleared synchronously.
    * - Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined.

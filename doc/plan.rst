@@ -663,7 +663,7 @@ With ``CROSSINGS_MAP=placed`` the same script counts a placed database by the ce
 The strip column counts chains that leave the east channel into the south band; with the result buffer in the spine, no strip lies above its pins any more and the column only shows how much band traffic is left.
 ``south_strip`` keeps the record words in the band: the result inputs read both partitions' result ports, which face the spine, and the command unit's settings feed the packer, the reader and the response queue, so 279 nets still go around.
 
-The chosen map is ``spine_east_bist``.
+The chosen map is ``spine_east_bist``. The settings name it (``zone_map``) once a zoned layout signs off; until then ``make chip-global CHIP_ZONE_MAP=spine_east_bist`` places by it, and the zone trials are recorded in ``runs/tia_chip_zones.rst``.
 
 .. list-table:: Zones of ``spine_east_bist`` (synthesized cells)
    :header-rows: 1
@@ -680,13 +680,13 @@ The chosen map is ``spine_east_bist``.
      - 38.7%
    * - spine
      - 0 to 1,582.08 across the spine
-     - capture front end, event FIFOs, host receiver, parser, command unit, clock divider, resets, boundary-scan cells of the west and north pads
+     - capture front end, event FIFOs, host receiver, parser, command unit, clock divider, resets, boundary-scan register and the cells of the west and north pads
      - 13,392
      - 39.6%
    * - south
      - 250 to 1,150 across the 253.26 um band
-     - TAP, boundary-scan register and its south pad cells
-     - 302
+     - TAP and the boundary-scan cells of the south pads
+     - 300
      - 2.4%
    * - east_pads
      - the east channel beside ``u_ch1``

@@ -313,10 +313,10 @@ Known weaknesses
 * The timed BIST fault of ``bistfail`` relies on a window of about a thousand cycles around its arm time.
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlists (``make gl-xcheck``) probes every register of both netlists after an idle reset and again after traffic, except the scan chains' lockup latches and the two groups of data registers that the plan allows an unknown value (Resets, Data registers after reset). Registers without a reset are not probed at all, and the registers that load from an SRAM read register in every cycle are checked only at the core edges at which their qualifier is set. Each exception is named in ``tb/xcheck/probes.py``, and a name that the netlist lacks stops the check. The traffic is short: both channels are calibrated from four events each and then take twelve events each, which gives the two records per channel that are checked bit by bit on ``hl_out_data``. Qualified reads reach MTIE intervals with m(k) up to 8 and TDEV intervals with m(k) up to 2 only, and no BIST run, no reset in traffic and no host table read is simulated in four states. The RTL check (``make xcheck-reset``) runs the same bench but probes only the registers with a reset behind the control outputs. The netlist check failed on a channel netlist with the reset of ``u_calibration.table_valid`` removed (642 register bits unknown after idle) and on one with ``u_mtie.range_valid`` held at 1 (192 unknown bits in the first record of each channel).
-* Up to commit 501f121 the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses, and the next stage's port buffers followed that order (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order, and the stitch stage gave one file from three folders and environments; a pair of clean builds of that flow in two folders and environments gave the same channel databases byte for byte through the final database and views and the same chip databases through the detailed route (as far as it ran); no release run of it is made yet.
-* No ECO step repairs the channel's hold, so its margin is what the flow's hold repair leaves: +0.017 ns at the fast corner in the release run, +0.023 ns on channel route 5.
-* The capture port registers of the chip sit near the sign-off's port-skew limit: 0.469 ns of 0.5 ns at the slow corner in the release run (``frame_q`` 0.47 ns after the ``cap_clk`` register mean), 0.478 ns on route 19.
-* The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout.
+* Up to commit 501f121 (release 1.0) the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order. In release 1.0.1 two clean builds in different folders and environments gave the same databases of both levels byte for byte through the chip's final database, and the release run on an AMD machine gave the channel's figures of an earlier pair on an Intel one. The second build was not signed off, and no build at another thread count was compared.
+* No ECO step repairs the channel's hold, so its margin is what the flow's hold repair leaves: +0.021 ns at the fast corner in the release 1.0.1 run, +0.017 ns in release 1.0's, +0.023 ns on channel route 5.
+* The capture port registers of the chip sit near the sign-off's port-skew limit: 0.475 ns of 0.5 ns at the slow corner in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's, 0.478 ns on route 19.
+* The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout and on release 1.0.1's.
 * ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
 * Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined by the specification, and the design then converts the calibration table at one acknowledge timing and leaves it untouched at the others (Mutants, Survivors left). No test covers the case.
 * The shift runs of ``make gl-scan`` shift only; no capture cycle is simulated, and the channel alone runs only in two-state Verilator.

@@ -138,6 +138,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, LVS clean
      - 2208.00 x 895.86 um
      - layout_reproducibility.rst
+   * - tia_channel
+     - release run (release 1.0.1, commit a45bb18; a second build in another folder and environment gave the same files)
+     - ECO, GDS, full sign-off and ``--release``: SIGNOFF PASS in both
+     - +0.076 (sign-off, extracted, slow); -0.056 before the ECO
+     - 0
+     - +0.021 fast
+     - 0
+     - 0 router markers, 0 deck markers, LVS clean
+     - 2208.00 x 895.86 um
+     - release_1_0_1.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -328,7 +338,26 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - DRC 3 of 3, LVS clean, antenna clean
      - core 2388.96 um, die 3175.20 um
      - layout_reproducibility.rst
-
-Pictures: ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (release run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (release run).
+   * - tia_chip
+     - release run (release 1.0.1, commit a45bb18; a second build in another folder and environment gave the same files)
+     - ECO, filled and sealed GDS; SIGNOFF OPEN, 29 passed, only the routing tool row open; record 19 of 19; own checks pass
+     - +0.115 func, capture and bist (``ev_data[47]``), +0.145 at ``hl_out_data[4]``; -0.009 func and -0.666 capture before the ECO
+     - 0
+     - +0.143 slow in capture (``hl_out_ready``), +0.075 fast
+     - 0
+     - DRC 3 of 3, LVS clean, antenna clean
+     - core 2388.96 um at 52.0%, die 3175.20 um
+     - release_1_0_1.rst
+   * - tia_chip
+     - zone trials 1 to 6 (map ``spine_east_bist``, 4 threads, release 1.0.1's channel views)
+     - global route on each; trial 6 routed, ECO, filled GDS; SIGNOFF FAIL, 26 passed, failed crossings, drc and lvs (an empty channel cell in the trial's GDS and the boundary-scan crossing names) and record (release 1.0.1's figures); 142.82 mW, 1.602 m
+     - trial 6: +0.144 before the ECO (sign-off slack run; worst ``hl_out_data[4]``), +0.144 after (42 delay cells, no sizing)
+     - 0
+     - trial 6: +0.022 before the ECO
+     - 0 on every trial
+     - 0 router markers
+     - core 2388.96 um, band 253.26 um, spine 343.98 um
+     - tia_chip_zones.rst
+ ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (release run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (release run).
 
 Other records: ``layout_reproducibility.rst`` (pairs of builds in different environments, 2026-12-23), ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.

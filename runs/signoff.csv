@@ -2,32 +2,32 @@ name,figure,value
 tia_channel,bench_bist_cycles,20693
 tia_channel,bench_edge_cycles,22
 tia_channel,bench_intervals,6
-tia_channel,cell_area_um2,846467
+tia_channel,cell_area_um2,846456
 tia_channel,core_area_um2,1.97806e+06
 tia_channel,die_area_um2,1.97806e+06
 tia_channel,excepted_endpoints,0
 tia_channel,exceptions,4
-tia_channel,hold_slack_ns,0.016894
+tia_channel,hold_slack_ns,0.020957
 tia_channel,period_ns,8.4745
-tia_channel,power_mw,53.9365
-tia_channel,setup_slack_ns,0.106888
+tia_channel,power_mw,53.9412
+tia_channel,setup_slack_ns,0.075724
 tia_channel,synth_cells,45516
 tia_channel,timed_endpoints,86280
-tia_channel,wire_length_um,2.91972e+06
+tia_channel,wire_length_um,2.91982e+06
 tia_chip,bench_bist_cycles,20693
 tia_chip,bench_edge_cycles,22
 tia_chip,bench_intervals,6
-tia_chip,cell_area_um2,492278
+tia_chip,cell_area_um2,492983
 tia_chip,core_area_um2,5.70713e+06
 tia_chip,die_area_um2,1.00819e+07
 tia_chip,edge_cycle_margin,0
 tia_chip,excepted_endpoints,5905
 tia_chip,exceptions,28
-tia_chip,hold_slack_ns,0.0753
+tia_chip,hold_slack_ns,0.075211
 tia_chip,max_delays_ns,238.898
 tia_chip,period_ns,8.4745
-tia_chip,power_mw,143.028
-tia_chip,setup_slack_ns,0.081402
+tia_chip,power_mw,143.044
+tia_chip,setup_slack_ns,0.114521
 tia_chip,synth_cells,17741
 tia_chip,timed_endpoints,33064
-tia_chip,wire_length_um,2.21721e+06
+tia_chip,wire_length_um,2.2172e+06

@@ -96,8 +96,83 @@ What failed and why
   and the TAP's state, and one reset into ``u_event_fifo0``'s pointer synchronizer through a test-mode gate that sat
   in the band. They are timed in func mode, since tck is a func-mode clock.
 
+Trial 6 routed and judged
+-------------------------
+
+With no overflow and timing met at global route, trial 6 went on through detailed route (0 router markers), the
+finish for the ECO's parasitics and the sign-off's slack run (``make chip-eco-parasitics``), the ECO and the final
+database (``make chip-finish CHIP_FINISH_FROM=route_eco``), all at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Trial 6
+   * - slack before the ECO, worst of every mode (sign-off, slow)
+     - -0.666 ns (capture), -0.009 ns (func, ``head_valid``)
+     - +0.144 ns (func and bist, ``hl_out_data[4]``); capture +0.659 ns
+   * - hold before the ECO (fast)
+     - +0.011 ns
+     - +0.022 ns
+   * - ECO
+     - 6 gates sized, 8 delay cells
+     - no gate sized, 42 delay cells for capture-mode hold
+   * - nets around the partitions, repeaters (placed)
+     - 355, 1,311
+     - 82, 466
+   * - global-route wire length
+     - not kept
+     - 2.088 m
+   * - IR drop of the top (sign-off, functional power)
+     - 0.648% VDD, 0.698% VSS
+     - 0.73% VDD, 0.76% VSS
+
+The result path's worst func path is not among the worst reported in any mode before the ECO, so it meets the
++0.1 ns target there by at least 0.044 ns; its exact figure was not taken.
+
+A full sign-off of trial 6's final database (``signoff run signoff/tia_chip.toml --out build/signoff_zoned/tia_chip
+-j 8``, with release 1.0.1's channel sign-off and final channel files copied into the working build) gave
+``SIGNOFF FAIL tia_chip (not signed off): 26 passed; failed: crossings, drc, lvs, record; open: routing``. Slack,
+hold, power, IR, clocks, electrical, exceptions and the rest passed: setup +0.140 ns, hold +0.061 ns, 142.82 mW at
+the workload (release 1.0.1: 143.04 mW), routed wire length 1.602 m (2.217 m), top cell area 451,900 um2
+(492,980 um2), IR 0.73% on VDD and 0.76% on VSS. The record check failed on those two figures and on 5,913
+excepted endpoints against 5,905, since ``runs/signoff.csv`` holds release 1.0.1's layout; a zoned release takes
+its own record. Three failures are not the layout's own:
+
+* ``lvs``, gds/macros: the chip's GDS holds an empty ``tia_channel`` cell, because the channel's final GDS was
+  copied into the working build only after the chip's finish stage had started, and that stage leaves the cell
+  empty with a message when the file is missing. A rebuild of the finish stage was not run.
+* ``drc``: 11 rules fail, all on density and fill (global Metal2 to Metal5 above 60% and GatPoly below 15%, the
+  800 um windows above 75%, Metal4 and TopMetal1 fill too close to metal), because the fill stage, seeing an empty
+  channel cell, filled over both partitions. It is expected to pass with the channel's layout in place; that was not
+  run.
+* ``crossings``: the boundary-scan register's crossing entries in ``signoff/tia_chip.toml`` name the registers
+  that the chains put ahead of a boundary-scan cell, and those names change with the stitch (integration notes,
+  Open items). The zoned layout needs its own names, which release 1.0.1's layout does not match.
+
+Against the targets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Trial 6
+   * - nets around the partitions at most 250, repeaters at most 750
+     - 82 and 466 at detailed placement: met
+   * - no func or bist path around a partition twice in one cycle
+     - 16 chain pairs with a func path (boundary-scan register and one capture-side reset): not met
+   * - result path +0.1 ns at the slow corner before the ECO
+     - every func path at +0.144 ns or more: met
+   * - top wire length below 2.217 m, power at the workload below 143.03 mW
+     - 1.602 m and 142.82 mW (sign-off): met
+   * - everything else as released
+     - not yet: sign-off FAIL on the trial's empty channel cell, the crossing names and the record (above)
+
 Not run yet
 -----------
 
-Detailed route, the ECO, sign-off, IR drop of the zoned grid (design review Z9), the clock leads of the result
-buffer (Z6) and the link clock gates' place (Z7). Trial 5's double-crossing check was not run.
+The zoned layout's own channel files and a finish stage after them, a sign-off with the crossing entries for its
+chains, the own checks, the clock leads of the result buffer (design review Z6) and the link clock gates' place
+(Z7). Trial 5's double-crossing check was not run. The settings name no map yet.

@@ -6,7 +6,7 @@ Each channel calibrates the fine code, recovers its own ideal clock with a secon
 Configuration and result packets travel over a byte-wide host link.
 The core runs at 118 MHz, and the chip has nine SRAMs, a 74-pad ring, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed chip, release run](runs/images/tia_chip_routed.png)
+![Routed chip, release 1.0.1 run](runs/images/tia_chip_routed.png)
 
 The design has two levels: the channel (`tia_channel`) is hardened once and placed twice (`u_ch0`, `u_ch1`) inside `tia_chip`.
 The specification is the Lohja-TIA plan, with ports, packets and registers in the Lohja-TIA interface document, the review findings in the design review and the hand-off in the integration notes, all under `doc/`.
@@ -14,7 +14,7 @@ The specification is the Lohja-TIA plan, with ports, packets and registers in th
 ## Status
 
 The design is not signed off: the chip's sign-off is OPEN on one item of the sign-off command itself (Tools).
-Release 1.0 is commit 4e51dd1, from one clean `make signoff` run with `signoff run --release` at each level (Release 1.0 below); the figures below are that run's unless a row names another, and `runs/signoff.csv` holds them.
+Release 1.0.1 is commit a45bb18, from one clean `make signoff` run with `signoff run --release` at each level (Release 1.0.1 below); the figures below are that run's unless a row names another, and `runs/signoff.csv` holds them.
 
 * `tia_channel`: SIGNOFF PASS, 28 checks, in `make signoff` and with `--release`.
 * `tia_chip`: SIGNOFF OPEN, 29 passed, open only the routing tool row; with `--release` SIGNOFF FAIL on that row alone, since the release bars admit no open item. Slack is met in every mode and corner, DRC has no marker outside the black boxes, LVS passes. The project's own checks pass on the same build.
@@ -23,18 +23,18 @@ Earlier runs are in `runs/README.rst`, one record each.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 118 MHz at the slow corner with OCV | channel setup +0.107 ns; chip setup +0.081 ns in func and bist (`hl_out_data[4]` against the forwarded clock), +0.163 ns from register to register in func, capture and bist; flat timing of both levels +0.081 ns (+0.106 ns inside a channel) | release run, 4e51dd1 |
-| Hold at every corner | channel +0.017 ns (fast); chip +0.131 ns (slow, capture, `hl_out_ready`), +0.075 ns (fast); flat timing +0.022 ns (fast, inside a channel) | release run, 4e51dd1 |
-| One edge every 3N+4 cycles per channel | 22 cycles at N = 6 (limit 22) | bench run `workload`, release run, 4e51dd1 |
-| N from 6 to 10, nearest about 31,500 instances | N = 6, the nearest. The first estimate (12,500 a channel, 6,500 top) is corrected in the plan (Sizes) to the measured 2 x 35,743 + 16,119 = 87,605 synthesized cells, by unit | `make sizes`, chip route 19, 69065f0 (the release run's synthesized netlists are the same: 35,737 and 16,119 counted by the size check) |
-| Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | met: channel 35,737 counted of at most 37,500, top 16,119 of at most 19,500 | size check, release run, 4e51dd1 |
-| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass | `make check-chains`, `make gl-scan`, release run, 4e51dd1 |
-| Starting utilization 52% in a square core | core 2,388.96 um at 52.0% with the scan flops at their scan twins' area (52.3% placed); die 3,175.20 um, 10.08 mm2 (goal 10.00 to 10.16 mm2) | plan, Floorplan; `make check-chip`, release run, 4e51dd1 |
-| 250 um keep-out at the south-west core corner; pad sides, 74 pads, one VDD and VSS pad per side | placed | release run floorplan |
-| Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | 27,678 routed signal nets within Metal5 (`make check-chip-routing`); Metal5 straps between the rails at both levels, TopMetal1 and TopMetal2 straps and ring | release run, 4e51dd1 |
-| Static IR drop at most 2% per rail at 1.25 times the largest of functional, shift and BIST power (1.0% top, 0.6% channel at functional power) | channel 0.090%; chip sign-off 0.65% on VDD and 0.70% on VSS at functional power; both levels added at most 0.854% on VDD and 1.056% on VSS against 2%, the top alone 1.028% on VSS against its share of 1.26% | release run, `make ir-combined`, 4e51dd1 |
-| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists (5 of 5) | bench runs `bist`, `bistfail`; `make gl-bist-tap`, release run, 4e51dd1 |
-| Bench, coverage and mutants | bench passes at both levels; coverage 99.3% lines, 98.0% branches (channel) and 99.3% and 97.8% (chip); mutants caught: channel 28 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | release run, 4e51dd1 |
+| Core clock 118 MHz at the slow corner with OCV | channel setup +0.076 ns; chip setup +0.115 ns from register to register in func, capture and bist (`u_event_fifo1`'s `ev_data[47]`), +0.145 ns at `hl_out_data[4]` against the forwarded clock; flat timing of both levels +0.075 ns (inside a channel) | release 1.0.1 run, a45bb18 |
+| Hold at every corner | channel +0.021 ns (fast); chip +0.143 ns (slow, capture, `hl_out_ready`), +0.075 ns (fast); flat timing +0.026 ns (fast, inside a channel) | release 1.0.1 run, a45bb18 |
+| One edge every 3N+4 cycles per channel | 22 cycles at N = 6 (limit 22) | bench run `workload`, release 1.0.1 run, a45bb18 |
+| N from 6 to 10, nearest about 31,500 instances | N = 6, the nearest. The first estimate (12,500 a channel, 6,500 top) is corrected in the plan (Sizes) to the measured 2 x 35,743 + 16,119 = 87,605 synthesized cells, by unit | `make sizes`, chip route 19, 69065f0 (the release 1.0.1 run's synthesized netlists count the same: 35,737 and 16,119 by the size check) |
+| Size limits (1.5 x 25,000 channel, 1.5 x 13,000 top) | met: channel 35,737 counted of at most 37,500, top 16,119 of at most 19,500 | size check, release 1.0.1 run, a45bb18 |
+| Eight chains within 2%, lockups at clock changes | 2,200 to 2,201 flops (0.05%), traced in the final netlists; 58 of 58 shift checks pass | `make check-chains`, `make gl-scan`, release 1.0.1 run, a45bb18 |
+| Starting utilization 52% in a square core | core 2,388.96 um at 52.0% with the scan flops at their scan twins' area; die 3,175.20 um, 10.08 mm2 (goal 10.00 to 10.16 mm2) | plan, Floorplan; `make check-chip`, release 1.0.1 run, a45bb18 |
+| 250 um keep-out at the south-west core corner; pad sides, 74 pads, one VDD and VSS pad per side | placed | release 1.0.1 run floorplan |
+| Signals on Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | every routed signal net within Metal5 (`make check-chip-routing`); Metal5 straps between the rails at both levels, TopMetal1 and TopMetal2 straps and ring | release 1.0.1 run, a45bb18 |
+| Static IR drop at most 2% per rail at 1.25 times the largest of functional, shift and BIST power (1.0% top, 0.6% channel at functional power) | chip sign-off 0.648% on VDD and 0.698% on VSS at functional power; both levels added at most 0.854% on VDD and 1.056% on VSS against 2%, the top alone 1.028% on VSS against its share of 1.26% | release 1.0.1 run, `make ir-combined`, a45bb18 |
+| BIST of all nine SRAMs, one SRAM per channel at a time | 20,693 core cycles, all pass; an injected fault clears exactly its bit; also on the final netlists (5 of 5) | bench runs `bist`, `bistfail`; `make gl-bist-tap`, release 1.0.1 run, a45bb18 |
+| Bench, coverage and mutants | bench passes at both levels; coverage 99.3% lines, 98.0% branches (channel) and 99.3% and 97.8% (chip); mutants caught: channel 28 of 30 and 19 of 20, chip 28 of 30 and 17 of 20 (one more proved equivalent) | release 1.0.1 run, a45bb18 |
 
 Open rows are in `signoff/pending`; known weaknesses are in the verification notes (Known weaknesses) and, with their figures, in the integration notes (Open items).
 
@@ -52,7 +52,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model's self-tests, checks the generated cases and the lock, then four lanes side by side: `signoff run --only lock,design,bench,mutants,coverage` at each level, the channel bench at INTERVALS 6 and 10 with the four-state reset check, and the channel flow through placement with its placement check and early sign-off, followed by the chip synthesis and its early sign-off.
-It prints one line per check and ends with `N passed, N failed`. A fresh clone of commit be5b996 with an empty HOME ran `.ci/run` in 877 s (12 passed) on a 15-core machine, with an 8-thread hand-off job beside it for its first ten minutes; the serial version took about 1,300 s.
+It prints one line per check and ends with `N passed, N failed`. A fresh clone of commit 2b21cf8 with an empty HOME ran `.ci/run` in 2,325 s (12 passed) on a 15-core machine that ran three sign-off runs beside it (commit be5b996 took 877 s beside one 8-thread job).
 
 The full build and sign-off, about two and a quarter hours on 8 threads (2 h 16 min in the release run):
 
@@ -82,16 +82,23 @@ Other targets:
 
 `build/` holds every result; it is not committed and is rebuilt from the committed files.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 4e51dd1. Its release run was `scripts/release.sh` in a fresh clone with an empty build folder on 2026-12-23, 06:30 to 08:51 UTC on 15 cores at 8 threads: one `make signoff` (both levels rebuilt to GDS with their ECOs, the sign-off at each level, the own checks and the hand-off package), then `signoff run --release` at each level. Record: `runs/release_1_0.rst`, Attempt 4.
+Release 1.0.1 is commit a45bb18. Its release run was `scripts/release.sh` in a fresh clone with an empty build folder on 2026-12-23 and 24, from 23:14 UTC, on a 15-core machine at 8 threads: one `make signoff` (both levels rebuilt to GDS with their ECOs, the sign-off at each level, the own checks and the hand-off package), then `signoff run --release` at each level. Record: `runs/release_1_0_1.rst`.
 
 * Signed off: `tia_channel`, SIGNOFF PASS in `make signoff` and with `--release`.
-* Open: `tia_chip`, SIGNOFF OPEN in `make signoff` (29 passed, open only the routing tool row) and SIGNOFF FAIL with `--release` on that row alone, since the release bars admit no open item. The design is therefore not signed off. `make check-chip-routing` stands in for the row and passes on the release build.
-* The hand-off package of the run (`build/handoff`, integration notes) holds the manifest with both verdicts.
-* Earlier attempts stopped on a channel setup miss of 0.009 ns, on an antenna net after an ECO, and on the chip's record of excepted endpoints; each cause is fixed or recorded (release record).
+* Open: `tia_chip`, SIGNOFF OPEN in `make signoff` (29 passed, open only the routing tool row, record 19 of 19) and SIGNOFF FAIL with `--release` on that row alone (29 passed), since the release bars admit no open item. The design is therefore not signed off. `make check-chip-routing` stands in for the row and passes on the release build.
+* The hand-off package of the run (`build/handoff`, integration notes) holds 43 files and the manifest, which names commit a45bb18 with a clean tree and both verdicts. `make signoff` ended with exit 0 after 5 h 09 min, on a machine that also ran a second build and placement trials.
 
-To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`). Release 1.0's layout followed the checkout's path and environment: the channel's scan stitch removed tie cells in the order of a sort of object handles, which follow memory addresses, and a clean rebuild elsewhere got another layout and failed the chip's record check on the excepted-endpoint count (`runs/layout_reproducibility.rst`). Commit 8424b7f takes those nets in the order of their names, and the reset exceptions now end at the clocks, so the count no longer takes the router's antenna diodes. Release 1.0.1, the release run of that flow, is not made yet; until it is, a rebuild of 4e51dd1 gives either layout. `scripts/compare_builds/compare_builds.py` compares two builds.
+What changed from release 1.0 is the flow and the record, not the design: the scan stitch and both ECOs take nets in the order of their names instead of a sort of object handles, which follow memory addresses; every stage runs in a fixed environment that the stage runner states and logs the processor and tool hashes; and the reset exceptions end at the clocks, so the excepted-endpoint count no longer takes the router's antenna diodes. The channel therefore has another layout than release 1.0's (setup +0.076 ns against +0.107 ns), and the chip another on its views.
+
+A second clean clone of the same commit, built in another folder with an empty environment, another HOME and locale beside the release run, gave the same databases, netlists, DEFs and views at both levels byte for byte through the chip's final database (`scripts/compare_builds/compare_builds.py`: 41 files equal in bytes, 6 equal in content, the SPEFs but for their date and the GDS files by `strmcmp`); its sign-off was not run. The release run ran on an AMD processor and gave the channel's figures of an earlier pair of builds on an Intel one. So a clean rebuild of a45bb18 at the same thread count gives this layout; a rebuild at another thread count is not covered.
+
+To rebuild: clone the commit, leave `build/` empty and run `scripts/release.sh` (times and verdicts in `build/release/summary.txt`).
+
+Release 1.0 is commit 4e51dd1 (`runs/release_1_0.rst`, Attempt 4). Its layout followed the checkout's path and environment, and a clean rebuild elsewhere failed the chip's record check on the excepted-endpoint count (`runs/layout_reproducibility.rst`).
+
+Release 1.1, the shared logic placed by zone from the data flow, is in trials on main (plan, Zones of the shared logic; `runs/tia_chip_zones.rst`); the settings name no zone map yet, so `make signoff` on main builds release 1.0.1's layout.
 
 ## Layout of the repository
 
