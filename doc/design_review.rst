@@ -122,7 +122,7 @@ Zoning of the shared logic
 
 The plan's section on the zones of the shared logic went through the same kind of review before its layout work.
 Its first form (units held in the spine and the south band by placement regions, targets at half of release 1.0's detours) gave Z1 to Z4, and the plan was rewritten on them.
-The rewritten section was then read by one reviewer with no part in it, given the requirements and the plan only, who worked cases through it and gave Z5 to Z16.
+The rewritten section was then reviewed apart from its writing, against the requirements and the plan only, by working concrete cases through it, which gave Z5 to Z16.
 The last column says what the zoned trials of ``tia_chip_zones.rst`` showed, and what has not run yet.
 
 .. list-table::
