@@ -389,7 +389,7 @@ The run is done when all three engines are done, and the done bit and nine pass 
 TAP
 ---
 
-The instruction register, the BIST start and the boundary-scan update act on the rising edge of tck that leaves Update-IR or Update-DR.
+The instruction register, the BIST start and the boundary-scan update act on the falling edge of tck in Update-IR or Update-DR, as IEEE 1149.1 sets.
 ``tdo`` changes on the falling edge of tck and is driven low outside Shift-IR and Shift-DR, because the pad cannot be switched off.
 The BIST start toggle is reset by ``rst_n`` through its synchronizer in tck, never by ``trst_n``, so a run survives ``trst_n``.
 BIST_STATUS reads its pass bits as 0 until the run is done.

@@ -131,13 +131,13 @@ reason = "the boundary-scan register takes each pin at Capture-DR on tck in SAMP
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_shared.u_event_fifo0.write_gray_q", "u_shared.u_event_fifo0.write_binary_q[4]", "u_shared.u_event_fifo0.read_gray_q", "u_shared.u_event_fifo0.read_binary_q[4]", "u_shared.u_event_fifo0.drop_gray_q", "u_shared.u_event_fifo1.write_gray_q", "u_shared.u_event_fifo1.write_binary_q[4]", "u_shared.u_event_fifo1.read_gray_q", "u_shared.u_event_fifo1.read_binary_q[4]", "u_shared.u_event_fifo1.drop_gray_q", "u_shared.u_bist_control.done_q", "u_shared.u_tap.bist_toggle_q"]
-reason = "Gray-coded FIFO pointers and drop counts (synthesis merges the top Gray bit with the binary one, hence the binary names), the BIST done flag and the TAP's BIST start toggle, each into a three-stage synchronizer of the other domain"
+reason = "Gray-coded FIFO pointers and drop counts (synthesis merges the top Gray bit with the binary one, hence the binary names), the BIST done flag and the TAP's BIST start toggle, each into a two-stage synchronizer of the other domain, which suits these toggles since each holds its level for many cycles of the receiving clock"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n", "cap_rst_n", "u_shared.u_cap_reset_sync.stage2_q", "u_shared.u_core_reset_sync.stage2_q"]
-reason = "rst_n and cap_rst_n assert at any time and release through two-stage reset synchronizers in core_clk, tck and cap_clk; each domain's synchronized reset clears the facing side of a crossing through a synchronizer of that side"
+reason = "rst_n and cap_rst_n assert at any time and release through two-stage reset synchronizers in core_clk, tck and cap_clk; each domain's synchronized reset clears the facing side of a crossing through a synchronizer of that side. For rst_n this holds only while cap_clk runs, which the integration notes require for at least three cap_clk cycles while rst_n is low"
 
 [[crossing]]
 scheme = "other"

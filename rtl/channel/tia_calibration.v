@@ -20,6 +20,8 @@ module tia_calibration (
     output reg         table_valid,
     output wire        clearing,
     output wire        converting,
+    output wire        collecting,
+    output reg         mode,
     output wire        reached,
     output wire        busy,
     output reg  [24:0] cal_count,
@@ -33,7 +35,6 @@ module tia_calibration (
     localparam CONVERT = 2'd3;
 
     reg  [1:0]  state;
-    reg         mode;
     reg  [10:0] step;
     reg  [26:0] cumulative;
     reg  [26:0] twice;
@@ -49,6 +50,7 @@ module tia_calibration (
 
     assign clearing = (state == CLEAR);
     assign converting = (state == CONVERT);
+    assign collecting = (state == COLLECT);
     assign reached = (cal_count >= (25'd1 << cal_shift));
     assign busy = (state != IDLE) | mode;
     assign loop_allowed = enable & (state == IDLE) & ~mode;

@@ -99,6 +99,11 @@ module tia_channel #(
     wire                      histogram_allowed;
     wire                      cal_mode_load;
     wire                      disc_pending;
+    wire                      cal_pending;
+    wire                      restart_held;
+    wire [8*INTERVALS-1:0]    lengths_restart;
+    wire                      collecting;
+    wire                      cal_mode;
     wire                      sample;
     wire                      restart;
     wire                      lock_lost;
@@ -257,6 +262,8 @@ module tia_channel #(
         .table_valid       (table_valid),
         .clearing          (clearing),
         .converting        (converting),
+        .collecting        (collecting),
+        .mode              (cal_mode),
         .reached           (reached),
         .busy              (cal_busy),
         .cal_count         (cal_count),
@@ -317,9 +324,13 @@ module tia_channel #(
         .bank_busy          (bank_busy),
         .bist_close_request (bist_close_request),
         .bist_hold          (bist_hold),
+        .bist_end           (bist_end),
         .null_request       (null_request),
         .disc_pending       (disc_pending),
         .cal_mode_load      (cal_mode_load),
+        .cal_pending        (cal_pending),
+        .restart_held       (restart_held),
+        .lengths_restart    (lengths_restart),
         .sample_count       (sample_count),
         .sample_index       (sample_index),
         .history            (history),
@@ -525,6 +536,11 @@ module tia_channel #(
         .table_valid     (table_valid),
         .clearing        (clearing),
         .converting      (converting),
+        .collecting      (collecting),
+        .cal_mode        (cal_mode),
+        .cal_held        (cal_pending | cal_command | cal_mode_load),
+        .restart_held    (restart_held),
+        .lengths_restart (lengths_restart),
         .reached         (reached),
         .locked          (locked),
         .bist_active     (bist_active),

@@ -26,9 +26,13 @@ module tia_record_control #(
     input  wire                      bank_busy,
     input  wire                      bist_close_request,
     input  wire                      bist_hold,
+    input  wire                      bist_end,
     output wire                      null_request,
     output reg                       disc_pending,
     output reg                       cal_mode_load,
+    output reg                       cal_pending,
+    output reg                       restart_held,
+    output reg  [8*INTERVALS-1:0]    lengths_restart,
     output reg  [31:0]               sample_count,
     output wire [8:0]                sample_index,
     output wire [8:0]                history,
@@ -59,11 +63,11 @@ module tia_record_control #(
     reg         close_pending;
     reg  [8:0]  history_q;
     reg         disc_host;
-    reg         cal_pending;
     reg         null_host;
     reg  [5:0]  close_step;
     reg         close_running;
     reg         closing_q;
+    reg         null_close_q;
     reg         flag_disc;
     reg         flag_uncal;
     reg         flag_host;
@@ -77,6 +81,8 @@ module tia_record_control #(
     wire        closing;
     wire        copy_now;
     wire        close_now;
+    wire        restart_done;
+    wire [8*INTERVALS-1:0] copy_source;
 
     // Keep the next sample number in its own register
     // It always equals SAMPLE_COUNT + 1, so the TIE ring data and the count
@@ -201,10 +207,12 @@ module tia_record_control #(
             close_step <= 6'd0;
             close_running <= 1'b0;
             closing_q <= 1'b0;
+            null_close_q <= 1'b0;
         end else if (decide && (closing || restart)) begin
             close_step <= 6'd13;
             close_running <= 1'b1;
             closing_q <= closing;
+            null_close_q <= kind_null;
         end else if (close_running) begin
             close_step <= close_step + 6'd1;
             if (close_step == CLOSE_STEP[5:0]) begin
@@ -219,12 +227,33 @@ module tia_record_control #(
     assign clear = close_now;
     assign record_flags = {3'd0, flag_lock, flag_host, lost_pending, flag_uncal, flag_disc};
 
+    // Hold a host restart from its answer until its null frame has copied the lengths
+    // The register file shows the restarted state meanwhile, and every copy takes the lengths written before the
+    // restart, so that a later M_NEXT write waits for the next close.
+    assign restart_done = copy_now & null_close_q & ~disc_pending;
+    assign copy_source = restart_held ? lengths_restart : lengths_next;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_held <= 1'b0;
+            lengths_restart <= DEFAULT_LENGTHS;
+        end else begin
+            restart_held <= (restart_held & ~restart_done) | restart_command | cal_command;
+            if (restart_command || cal_command || bist_end) begin
+                lengths_restart <= lengths_next;
+            end
+        end
+    end
+
+    // Copy the lengths at a close, a restart and the end of a BIST run
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lengths <= DEFAULT_LENGTHS;
             record_lengths <= {8*INTERVALS{1'b0}};
-        end else if (copy_now) begin
+        end else if (bist_end) begin
             lengths <= lengths_next;
+        end else if (copy_now) begin
+            lengths <= copy_source;
             if (closing_q) begin
                 record_lengths <= lengths;
             end

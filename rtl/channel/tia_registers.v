@@ -28,6 +28,11 @@ module tia_registers #(
     input  wire                      table_valid,
     input  wire                      clearing,
     input  wire                      converting,
+    input  wire                      collecting,
+    input  wire                      cal_mode,
+    input  wire                      cal_held,
+    input  wire                      restart_held,
+    input  wire [8*INTERVALS-1:0]    lengths_restart,
     input  wire                      reached,
     input  wire                      locked,
     input  wire                      bist_active,
@@ -89,6 +94,11 @@ module tia_registers #(
     wire [31:0] kept_word;
     wire        write_done;
     wire        control_write;
+    wire        entering;
+    wire        leaving;
+    wire        clearing_shown;
+    wire        converting_shown;
+    wire [8*INTERVALS-1:0] lengths_shown;
 
     // Register the request
     always @(posedge clk or negedge rst_n) begin
@@ -120,6 +130,16 @@ module tia_registers #(
     assign pending_busy = bist_active | ((host_table == TABLE_CAL) & (cal_busy | ctrl[1]));
     assign kept_word = (table_select == TABLE_TIE) ? keep_tie : (table_select == TABLE_TREE) ? keep_tree : keep_prefix;
 
+    // Show a restart or calibration change as done from its answer
+    // Its null frame can follow the frame in progress by up to 3N+13 cycles, and every request answered after the
+    // change must see it: no samples, the lengths written before it, no lock, and the clear or conversion that the
+    // new mode starts.
+    assign entering = ctrl[1] & ~bist_active & ~clearing & ~converting & ~collecting & (cal_mode | cal_held);
+    assign leaving = ~ctrl[1] & ~bist_active & collecting & (~cal_mode | cal_held);
+    assign clearing_shown = clearing | entering;
+    assign converting_shown = converting | leaving;
+    assign lengths_shown = restart_held ? lengths_restart : lengths_used;
+
     // Read the registers
     always @(*) begin
         register_value = 32'd0;
@@ -131,7 +151,7 @@ module tia_registers #(
             register_writable = 1'b1;
             value_legal = (wdata_q[31:8] == 24'd0) && (written_length != 8'd0) && (written_length <= 8'd170);
         end else if (addr_q[9:4] == 6'd2 && length_index < COUNT) begin
-            register_value = {24'd0, lengths_used[8*length_index +: 8]};
+            register_value = {24'd0, lengths_shown[8*length_index +: 8]};
         end else if (addr_q[9:4] != 6'd0) begin
             register_mapped = 1'b0;
         end else begin
@@ -141,8 +161,8 @@ module tia_registers #(
                     register_writable = 1'b1;
                     value_legal = (wdata_q[31:6] == 26'd0);
                 end
-                4'h1: register_value = {24'd0, draining, bist_active, ctrl[2], locked, reached, converting, clearing,
-                    table_valid};
+                4'h1: register_value = {24'd0, draining, bist_active, ctrl[2], locked & ~restart_held,
+                    reached & ~entering, converting_shown, clearing_shown, table_valid & ~entering};
                 4'h2: begin
                     register_value = {16'd0, period_length};
                     register_writable = 1'b1;
@@ -162,9 +182,9 @@ module tia_registers #(
                     register_writable = 1'b1;
                     value_legal = (wdata_q[31:5] == 27'd0) && (wdata_q[4:0] >= 5'd16) && (wdata_q[4:0] <= 5'd24);
                 end
-                4'h6: register_value = {7'd0, cal_count};
+                4'h6: register_value = entering ? 32'd0 : {7'd0, cal_count};
                 4'h7: register_value = {23'd0, tie_index};
-                4'h8: register_value = sample_count;
+                4'h8: register_value = restart_held ? 32'd0 : sample_count;
                 4'h9: register_value = discard_count;
                 4'hA: register_value = {records_lost, records_closed};
                 4'hB: register_value = {28'd0, COUNT};

@@ -27,8 +27,8 @@ module tia_boundary_scan (
 
     assign tdo = shift_q[0];
 
-    // Update the output pad cells 28 to 37
-    always @(posedge tck or negedge trst_n) begin
+    // Update the output pad cells 28 to 37 on the falling edge of tck
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             output_cells_q <= 10'd0;
         end else if (update) begin

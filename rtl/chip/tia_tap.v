@@ -88,23 +88,25 @@ module tia_tap (
         end
     end
 
-    // Capture, shift and update the instruction
+    // Capture and shift the instruction
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             instruction_shift_q <= 4'b0001;
-            instruction_q <= INSTRUCTION_IDCODE;
-        end else begin
-            if (state_q == STATE_CAPTURE_IR) begin
-                instruction_shift_q <= 4'b0001;
-            end else if (state_q == STATE_SHIFT_IR) begin
-                instruction_shift_q <= {tdi, instruction_shift_q[3:1]};
-            end
+        end else if (state_q == STATE_CAPTURE_IR) begin
+            instruction_shift_q <= 4'b0001;
+        end else if (state_q == STATE_SHIFT_IR) begin
+            instruction_shift_q <= {tdi, instruction_shift_q[3:1]};
+        end
+    end
 
-            if (state_q == STATE_RESET) begin
-                instruction_q <= INSTRUCTION_IDCODE;
-            end else if (state_q == STATE_UPDATE_IR) begin
-                instruction_q <= instruction_shift_q;
-            end
+    // Update the instruction on the falling edge of tck, as IEEE 1149.1 sets
+    always @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            instruction_q <= INSTRUCTION_IDCODE;
+        end else if (state_q == STATE_RESET) begin
+            instruction_q <= INSTRUCTION_IDCODE;
+        end else if (state_q == STATE_UPDATE_IR) begin
+            instruction_q <= instruction_shift_q;
         end
     end
 
@@ -116,8 +118,9 @@ module tia_tap (
     assign update_dr = (state_q == STATE_UPDATE_DR);
     assign extest = (instruction_q == INSTRUCTION_EXTEST);
 
-    // Toggle the BIST request. It is kept through trst_n, so that a TAP reset neither starts nor stops a run.
-    always @(posedge tck or negedge tck_reset_n) begin
+    // Toggle the BIST request with the instruction's update. It is kept through trst_n, so that a TAP reset neither
+    // starts nor stops a run.
+    always @(negedge tck or negedge tck_reset_n) begin
         if (!tck_reset_n) begin
             bist_toggle_q <= 1'b0;
         end else if (state_q == STATE_UPDATE_IR && instruction_shift_q == INSTRUCTION_BIST_START) begin

@@ -71,7 +71,7 @@ module tia_transmitter (
                     start_response = 1'b1;
                     next_data = 8'h72;
                     next_valid = 1'b1;
-                end else if (header_valid && !hold) begin
+                end else if (header_valid && !hold && !response_pop) begin
                     start_record = 1'b1;
                     next_data = {7'b1000000, header_channel};
                     next_valid = 1'b1;
@@ -120,8 +120,8 @@ module tia_transmitter (
     // Pop the response queue from a register
     // The queue's entries sit beside the command unit, across u_ch1 from this unit, and in capture mode the link
     // registers run at the core rate: route 8 read -1.47 ns at the slow corner from here through the pop into the
-    // queue's head register. The pop now leaves a register one link cycle after the response's last byte, and no
-    // new response starts in that cycle, while the queue still shows the popped one.
+    // queue's head register. The pop now leaves a register one link cycle after the response's last byte. No packet
+    // starts in that cycle, because the queue still shows the popped response and a record would pass the next one.
     assign response_done = advance & finish & (packet_q == PACKET_RESPONSE);
     assign record_active = (packet_q == PACKET_RECORD) & ~aborted_q;
 
