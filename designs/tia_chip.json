@@ -89,12 +89,12 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config,restart_order",
       "+test=calib",
       "+test=rst",
       "+test=caprst",
-      "+test=tap",
-      "+test=overflow",
+      "+test=tap,tap_update",
+      "+test=overflow,response_order",
       "+test=bist",
       "+test=bistfail",
       "+test=calexit",
