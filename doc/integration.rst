@@ -201,6 +201,7 @@ The pins are timed against the clocks at the pads:
      - the chip drives it from the falling edge and holds it valid for the last 15 ns before the next rising edge
 
 On a mission board, tie ``test_mode`` and ``scan_en`` low.
+Hold ``trst_n`` low from power-up until ``rst_n`` has been released, for example with a pull-down.
 A board that never uses the TAP can tie ``trst_n`` low, but memory BIST is started only through the TAP.
 
 Clocks and resets
@@ -220,7 +221,7 @@ Clocks and resets
    * - ``cap_clk``
      - west, in
      - 100 MHz, forwarded by the TDC
-     - asynchronous to ``core_clk``; may start and stop at any time, and must run for ``cap_rst_n`` to release
+     - asynchronous to ``core_clk``; must run while ``rst_n`` is low, for at least three of its cycles, and for ``cap_rst_n`` to release; it may stop two rising edges after the last word of an event
    * - ``tck``
      - south, in
      - up to 20 MHz

@@ -4,7 +4,7 @@ Lohja-TIA interface
 This document gives what is seen at the ports and registers of both levels, fully enough to verify the design from it.
 Arithmetic, schedules and the reasons behind the sizes are in the plan (Lohja-TIA plan).
 All numbers are decimal unless written with ``0x``.
-``N`` is the number of observation intervals (the ``INTERVALS`` parameter of tia_channel, 8 in this build).
+``N`` is the number of observation intervals (the ``INTERVALS`` parameter of tia_channel, 6 in this build).
 
 Chip ports
 ----------
@@ -117,7 +117,8 @@ Bits 47:32 come first.
 
 A ``cap_frame`` that arrives before the third word of the current event discards the partial event and starts a new one.
 Words with ``cap_frame`` low that follow a complete event are ignored until the next ``cap_frame``.
-After ``cap_rst_n`` or ``rst_n`` releases, ``cap_data`` is ignored until ``cap_frame`` is seen.
+An event enters its FIFO at the second rising edge of ``cap_clk`` after its third word.
+After ``cap_rst_n`` or ``rst_n`` rises, ``cap_data`` is ignored up to the fifth rising edge of ``cap_clk``, and from then until ``cap_frame`` is seen.
 
 Each channel has a crossing FIFO of 16 events.
 When the FIFO of the event's channel is full, the event is dropped, the channel's drop counter (``DROP_COUNT0`` or ``DROP_COUNT1``) is incremented, and the next event written into that FIFO carries the discontinuity flag.
@@ -158,6 +159,7 @@ Request packets
 The address selects a target with bits 15:14 (0 the shared registers, 1 channel 0, 2 channel 1).
 Bit 13 must be 0, and bits 12:0 are the word address within the target.
 A packet whose first byte is neither opcode, or whose length differs from the opcode's, is discarded and counted in ``BAD_PACKETS``.
+Requests are carried out in the order of their packets, and each sees every earlier write done.
 
 Every read is answered with one read response, in the order of the reads.
 The transmitter's response queue holds 4 responses, and the host must keep no more than 4 reads outstanding (sent, and not answered in full).
@@ -229,7 +231,7 @@ Shared registers (target 0)
      - ``RECORDS_DROPPED``
      - RO
      - 0
-     - [15:0] records dropped because the result buffer was full or cleared by BIST, saturates
+     - [15:0] records dropped because the result buffer was full or cleared by BIST, saturates; an aborted packet counts only in ``PACKET_ABORTS``
    * - ``0x006``
      - ``REFUSED_COUNT``
      - RO
@@ -271,7 +273,7 @@ Channel registers (targets 1 and 2)
      - ``STATUS``
      - RO
      - 
-     - [0] table valid, [1] clearing, [2] converting, [3] calibration total reached, [4] locked, [5] TIE ring frozen, [6] BIST running, [7] record bank draining
+     - [0] table valid, [1] clearing, [2] converting, [3] calibration total reached, [4] locked, [5] TIE ring frozen, [6] BIST running, from the start pulse on, a wait for a clear or conversion included, [7] record bank draining
    * - ``0x002``
      - ``PERIOD_LEN``
      - RW
@@ -382,13 +384,16 @@ Register rules
 * A write is refused when its 32-bit value lies outside the register's range: ``CTRL`` 0 to 63, ``PERIOD_LEN`` 1 to 65535, ``LOOP`` 0 to ``0xFFF``, ``CAL_SHIFT`` 16 to 24, ``M_NEXT`` 1 to 170.
 * Writes to read-only registers, to ``M_USED``, to the TIE, tree and prefix tables and to every shared register are refused as read-only.
 * Unmapped channel addresses are ``0x00C`` to ``0x00F``, ``M_NEXT`` and ``M_USED`` with k >= N, ``0x030`` to ``0x3FF``, ``0x600`` to ``0x7FF`` and ``0x1400`` to ``0x1FFF``. An address with bit 13 set or with target 3 is unmapped. Reads of them return status 3, and writes to them are refused.
+* Shared addresses ``0x00A`` to ``0x1FFF`` are unmapped.
 * ``REFUSED_ADDR`` holds the whole 16-bit packet address, target bits included. Refused reads are not counted.
 * Each 64-bit table keeps the upper word of its own last even read, and its odd address returns that word (0 after reset).
 * Calibration entries written by the host keep all 32 bits, and such a write does not change the table-valid bit.
 * ``CAL_COUNT`` keeps its value after conversion.
 * With ``CTRL[0]`` low the channel takes events, counts them as discarded and ignores them. Clearing the bit restarts lock, as ``CTRL[5]`` does.
 * ``CTRL[3]`` freezes the ring after the closing sample's TIE is written. ``CTRL[3]`` then clears and ``CTRL[2]`` reads 1, and writing ``CTRL[2]`` low releases the ring.
-* ``CTRL[4]`` closes the record after the next sample, with flag 3 alone. Any record close clears a pending close request.
+* ``CTRL[4]`` closes the record after the next sample, with flag 3 alone, also when the period ends at that sample. Any record close clears a pending close request.
+* A write may not set both ``CTRL[4]`` and ``CTRL[5]``.
+* A change of ``CTRL[1]`` closes the record with flag 0 alone.
 * ``CTRL[5]`` restarts lock and closes the record with flags 0 and 3. With an empty record nothing is sent, and ``M_NEXT`` is still copied to ``M_USED``.
 * The period ends when the record's sample count is at least ``PERIOD_LEN`` after a sample.
 * ``STATUS[4]`` (locked) is high once the current lock has produced a sample.
@@ -397,10 +402,11 @@ Register rules
 * A flagged event in calibration mode is an ordinary hit.
 * ``rst_n`` and ``cap_rst_n`` both clear the drop counters.
 * A BIST run closes the open record with flag 0 at its start, and every SRAM reads as zero after it. ``CTRL[0]`` keeps its value, ``CTRL[1]`` is cleared, ``SAMPLE_COUNT`` is 0 and ``M_USED`` takes ``M_NEXT``.
-* A write of ``CTRL[1]`` during BIST acts after the run, which then clears it.
+* A write of ``CTRL[1]`` during BIST acts after the run, which then clears it. Other ``CTRL`` bits written during a run change the register at once, and a restart or close that they request acts at the run's own close or after the run.
 * Clearing ``CTRL[1]`` during the clear lets the clear finish and then converts, and setting it during a conversion lets the conversion finish and then clears.
 * A restart or calibration change holds ``ev_ready`` low from the cycle of ``cfg_ack``, so every event taken after the answer follows the discontinuity.
-* The record bank is judged busy when the snapshot is taken, 3N+13 cycles after the closing event was taken. It is free from the edge that transfers the last word of the previous record, and ``STATUS[7]`` is high from the snapshot until then.
+* The record bank is judged busy when the snapshot is taken, 3N+13 cycles after the closing event was taken. It is free from the cycle in which ``res_last`` is high, and ``STATUS[7]`` is high from the snapshot until that cycle.
+* A record that a restart, a calibration change or a BIST run closes has its snapshot 3N+13 cycles after the frame that closes it starts, which follows the frame in progress (for BIST, also a clear or conversion in progress).
 * Word 1 of a record holds the lost count at its own snapshot, and flag 2 is set only on the first record sent after one or more losses.
 * ``DISCARD_COUNT`` and the record's discard count are 32 bits and saturate. Both halves of ``RECORD_COUNT`` wrap.
 * The uncalibrated flag follows the table state at each sample's own event.
@@ -438,6 +444,8 @@ When requests meet
      - the packer takes whole records, alternating between the channels
    * - ``M_NEXT`` written during a period
      - takes effect at the next record close or restart
+   * - read of a register that an event changes, within 3N+13 cycles after the event is taken
+     - each field takes the event in a cycle of its own in that time, so the order is free; an ``M_NEXT`` write answered in that time may or may not be copied by a close that the event causes
 
 Result record
 ~~~~~~~~~~~~~

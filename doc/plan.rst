@@ -77,10 +77,10 @@ The TAP is the exception (see below).
      - Behaviour
    * - rst_n
      - core_clk, host link, channels, BIST
-     - Registers return to their reset values and tables become invalid. The host link ignores ``hl_in_valid`` until it has been low once after the release. Through a synchronizer in cap_clk it also clears the write side of both crossing FIFOs.
+     - Registers return to their reset values and tables become invalid. The host link ignores ``hl_in_valid`` until it has been low once after the release. Through a synchronizer in cap_clk it also clears the write side of both crossing FIFOs, so cap_clk must run while it is low.
    * - cap_rst_n
      - cap_clk
-     - The deserializer and the write side of both FIFOs clear, and ``cap_data`` is ignored until the next ``cap_frame``. Through a synchronizer in core_clk it clears the read side of both FIFOs. The channels keep their state, and the next event each one takes carries the discontinuity flag, so it restarts lock.
+     - The deserializer and the write side of both FIFOs clear, and ``cap_data`` is ignored as the Lohja-TIA interface (Capture port) sets out. Through a synchronizer in core_clk it clears the read side of both FIFOs. The channels keep their state, and the next event each one takes carries the discontinuity flag, so it restarts lock.
    * - trst_n
      - tck
      - Resets the TAP controller and instruction register directly, because IEEE 1149.1 requires the TAP to act on the first rising edge of tck after trst_n rises. A BIST run in progress finishes and its result stays readable.
@@ -318,6 +318,9 @@ Statistics, MTIE and TDEV accumulators cover only that record, while the sample 
 A discontinuity (a flagged event, a calibration mode change, a BIST run, or a loss of lock) closes the record if it holds a sample, clears n, the statistics, MTIE and TDEV, and restarts lock.
 The host's restart bit does the same.
 A flagged event becomes event 0 of the new lock.
+A host restart or calibration change acts in a null frame that follows the frame in progress, up to 3N+13 cycles after its answer.
+Until that frame has copied the lengths, the register file shows the restarted state (``SAMPLE_COUNT`` 0, ``M_USED`` as the copy will set it, ``STATUS[4]`` low, and the clear or conversion that the new mode starts), and every copy takes the lengths written before the request, so each later request sees it done.
+The end of a BIST run copies ``M_NEXT`` into ``M_USED``, since the first event after the run starts a new lock without a null frame.
 
 At the close the whole record is copied into a record bank of registers, and the bank drains through ``res_`` while the next period runs, so a record never holds up the edge pipeline.
 If the bank is still draining when a record closes, the new record is discarded whole and counted, and the next record sent carries flag 2.
@@ -382,7 +385,7 @@ When the buffer lacks room for a whole record, the record is dropped and counted
 A BIST start from the TAP crosses from tck into core_clk through a toggle synchronizer.
 The BIST controller pulses ``bist_start`` to both channels, stops the packer at a record boundary, lets the transmitter finish its packet (or abort it, see the interface), then runs March C- on the result buffer and clears it.
 A channel's result is taken once its ``bist_done`` has fallen and risen again after the start pulse.
-The abort count runs over the link cycles of the packet in which ``hl_out_ready`` is low, and the packet aborts once BIST waits and the count reaches 1,024.
+The abort count runs over consecutive link cycles of the packet in which ``hl_out_ready`` is low, and the packet aborts once BIST waits and the count reaches 1,024.
 The byte on offer at that moment stays, every later byte of the packet is zero, and the trailer is ``0xFF``.
 The run is done when all three engines are done, and the done bit and nine pass bits cross to tck through a synchronizer on the done bit, with the pass bits held stable while done is high.
 

@@ -131,7 +131,7 @@ reason = "the boundary-scan register takes each pin at Capture-DR on tck in SAMP
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_shared.u_event_fifo0.write_gray_q", "u_shared.u_event_fifo0.write_binary_q[4]", "u_shared.u_event_fifo0.read_gray_q", "u_shared.u_event_fifo0.read_binary_q[4]", "u_shared.u_event_fifo0.drop_gray_q", "u_shared.u_event_fifo1.write_gray_q", "u_shared.u_event_fifo1.write_binary_q[4]", "u_shared.u_event_fifo1.read_gray_q", "u_shared.u_event_fifo1.read_binary_q[4]", "u_shared.u_event_fifo1.drop_gray_q", "u_shared.u_bist_control.done_q", "u_shared.u_tap.bist_toggle_q"]
-reason = "Gray-coded FIFO pointers and drop counts (synthesis merges the top Gray bit with the binary one, hence the binary names), the BIST done flag and the TAP's BIST start toggle, each into a two-stage synchronizer of the other domain, which suits these toggles since each holds its level for many cycles of the receiving clock"
+reason = "Gray-coded FIFO pointers and drop counts (synthesis merges the top Gray bit with the binary one, hence the binary names), into three-stage synchronizers of the other domain; the BIST done flag and the TAP's BIST start toggle into two-stage ones, which suit them since each holds its level for many cycles of the receiving clock"
 
 [[crossing]]
 scheme = "reset"
