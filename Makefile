@@ -151,9 +151,10 @@ ci:
 # it. Each lane's exit status is kept, and the target fails if any lane failed. The late own checks and the
 # hand-off package follow even when a level's sign-off failed, since the package's manifest states each level's
 # verdict, whatever it is; the target then fails at the end. Thread counts are pinned: THREADS for the build,
-# SIGNOFF_JOBS for each sign-off run.
+# SIGNOFF_JOBS for each sign-off run. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of layout.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 OWN_CHECKS_EARLY ?= gl
 OWN_CHECKS_LATE ?= check-channel check-chip check-chip-routing check-bist-clock check-chains flat-timing shift-power \
   ir-combined
@@ -183,7 +184,7 @@ signoff-levels:
 	  test $$chip -eq 0 && test $$early -eq 0
 
 signoff-channel:
-	set -o pipefail; signoff run signoff/tia_channel.toml --out $(SIGNOFF_OUT)/tia_channel -j $(SIGNOFF_JOBS) \
+	set -o pipefail; signoff run signoff/tia_channel.toml --out $(SIGNOFF_OUT)/tia_channel -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  | tee $(SIGNOFF_OUT)/tia_channel.txt
 
 signoff-chip-build:
@@ -191,7 +192,7 @@ signoff-chip-build:
 	$(MAKE) --no-print-directory chip-finish CHIP_FINISH_FROM=route_eco
 
 signoff-chip:
-	set -o pipefail; signoff run signoff/tia_chip.toml --out $(SIGNOFF_OUT)/tia_chip -j $(SIGNOFF_JOBS) \
+	set -o pipefail; signoff run signoff/tia_chip.toml --out $(SIGNOFF_OUT)/tia_chip -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  | tee $(SIGNOFF_OUT)/tia_chip.txt
 
 own-checks:

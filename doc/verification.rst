@@ -10,7 +10,7 @@ Top-level bench
 
 ``tb/tia_tb.sv`` drives ``tia_chip`` at its pads: capture words on ``cap_clk``, host packets on the link, and the TAP.
 It collects every packet from ``hl_out_*``, compares each record word with the expected records in order, and checks read responses.
-Sign-off runs it under Verilator with twelve runs, the most that sign-off accepts:
+Sign-off runs it under Verilator with twelve runs, the most that sign-off accepts, so ``+test=`` takes a list of tests that run one after another from a chip reset:
 
 .. list-table::
    :header-rows: 1
@@ -19,18 +19,18 @@ Sign-off runs it under Verilator with twelve runs, the most that sign-off accept
      - What it checks
    * - ``workload``
      - both channels at full rate, records against the model; then the throughput burst, which prints ``FIGURE edge_cycles`` and ``FIGURE intervals``; the power activity
-   * - ``config``
-     - reset values, writes and read-backs, refusals, unmapped addresses, bad packets (one of 23 bytes), the first refused address kept in ``REFUSED_ADDR``, TIE ring freeze and read-back, a length change in mid-period
+   * - ``config,restart_order``
+     - reset values, writes and read-backs, refusals, unmapped addresses, bad packets (one of 23 bytes), the first refused address kept in ``REFUSED_ADDR``, TIE ring freeze and read-back, a length change in mid-period; then 20 rounds of a ``CTRL`` restart packet followed after one idle link cycle by an ``M_NEXT`` write, with channel 0 at full rate, in which ``M_USED`` and every restarted record must carry the lengths written before the restart
    * - ``calib``
      - calibration, conversion, table read-back, calibrated and uncalibrated records side by side
    * - ``rst``
      - ``rst_n`` at ten points of host and capture traffic, a packet cut by the reset, an access in the first link cycle allowed
    * - ``caprst``
      - ``cap_rst_n`` at six points, an event in the first cycle after the release, the flagged record and relock
-   * - ``tap``
-     - IDCODE, ``trst_n`` in mid-shift then Shift-IR on the next edge, BYPASS, shifts through Pause-IR and Pause-DR, Capture-IR and Capture-DR left with ``tms`` high, SAMPLE/PRELOAD, EXTEST on the output pads, BIST status
-   * - ``overflow``
-     - FIFO overflow, result buffer overflow under back-pressure, single-cycle ``hl_out_ready`` pulses, back-to-back reads while results stream
+   * - ``tap,tap_update``
+     - IDCODE, ``trst_n`` in mid-shift then Shift-IR on the next edge, BYPASS, shifts through Pause-IR and Pause-DR, Capture-IR and Capture-DR left with ``tms`` high, SAMPLE/PRELOAD, EXTEST on the output pads, BIST status; then, with ``tck`` held low after its falling edge in Update-IR and in Update-DR, the output pads must already show the new instruction and pattern
+   * - ``overflow,response_order``
+     - FIFO overflow, result buffer overflow under back-pressure, single-cycle ``hl_out_ready`` pulses, back-to-back reads while results stream; then three reads sent during a record packet, with more records waiting, must all be answered before the next record packet
    * - ``bist``
      - BIST through the TAP at full rate, refusals during the run, ``trst_n`` during the run, state after it, an aborted packet
    * - ``bistfail``
@@ -59,7 +59,7 @@ Own checks
      - What it covers
    * - channel bench
      - ``make bench-intervals``
-     - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, and the record bank while it drains
+     - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, the record bank while it drains, a restart, a cleared ``CTRL[0]`` and a calibration change each read back in the next request (``SAMPLE_COUNT`` 0, ``M_USED`` the lengths written before it), and ``M_NEXT`` written during a BIST run copied at its end
    * - reset check
      - ``make xcheck-reset``
      - four-state Icarus run of the ``tia_chip`` RTL: no control output, and no register with a reset behind one, is unknown after the resets

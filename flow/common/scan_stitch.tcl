@@ -233,6 +233,20 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
   $last_iterm connect $port_net
 
+  # Move the last latch beside its port
+  # The latch opens on the falling edge, so its output has half a period less the port's budget, and its weak drive
+  # cannot take a wire across the partition. The flop before it has a whole period to reach it.
+  set port_box [$port_term getBBox]
+  set core [$block getCoreArea]
+  set width [[$latch getMaster] getWidth]
+  set height [[$latch getMaster] getHeight]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - 2 * $width)}]
+  set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - $height)}]
+  $latch setLocation $x $y
+  [$block findInst "[$latch getName]_tie"] setLocation $x $y
+
   puts $out "chain $k $in_port $out_port flops [llength $order] lockups $latches"
   foreach line $lines {
     puts $out "  $line"
