@@ -19,16 +19,19 @@ channel-route: channel-cts
 # It reads the slow parasitics that a sign-off slack run writes for the routed partition (make channel-eco-parasitics).
 CHANNEL_ECO_SIGNOFF ?= $(CHANNEL_SCRATCH)/eco_signoff
 CHANNEL_ECO_SPEF ?= $(CHANNEL_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHANNEL_ECO_FAST_SPEF = $(dir $(CHANNEL_ECO_SPEF))fast_1p32V_m40C.spef
 .PHONY: channel-eco-parasitics channel-eco
 channel-eco-parasitics:
 	$(MAKE) --no-print-directory channel-finish CHANNEL_FINISH_FROM=route
 	-signoff run signoff/tia_channel.toml --only slack --out $(CHANNEL_ECO_SIGNOFF) -j 8 \
 	  | tee $(CHANNEL_ECO_SIGNOFF).txt
-	@test -s $(CHANNEL_ECO_SPEF) || { echo "channel-eco-parasitics: the sign-off wrote no parasitics" >&2; exit 1; }
+	@test -s $(CHANNEL_ECO_SPEF) && test -s $(CHANNEL_ECO_FAST_SPEF) || \
+	  { echo "channel-eco-parasitics: the sign-off wrote no parasitics" >&2; exit 1; }
 
 channel-eco: channel-route
 	@$(STAGE) eco $(CHANNEL_BUILD)/stamps/eco $(CHANNEL_BUILD)/logs/eco.log \
-	  $(CHANNEL_BUILD)/route.odb $(CHANNEL_ECO_SPEF) $(CHANNEL_BACKEND) flow/common/eco_sizing.tcl flow/tia_channel/eco.tcl -- \
+	  $(CHANNEL_BUILD)/route.odb $(CHANNEL_ECO_SPEF) $(CHANNEL_ECO_FAST_SPEF) $(CHANNEL_BACKEND) flow/common/eco_sizing.tcl \
+	  flow/tia_channel/eco.tcl -- \
 	  $(CHANNEL_ENV) CHANNEL_ECO_SPEF=$(abspath $(CHANNEL_ECO_SPEF)) $(OPENROAD_RUN) flow/tia_channel/eco.tcl
 	@grep -h "^eco:" $(CHANNEL_BUILD)/logs/eco.log
 

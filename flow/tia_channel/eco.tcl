@@ -5,24 +5,28 @@
 # routing estimated it below the limit with the 20% slew margin. This stage reads the routed database with the
 # sign-off's slow parasitics, moves the driver of every pin over its slew limit up one drive strength,
 # legalizes it with every other cell locked and routes the touched nets again. It then sizes up the gates of each
-# path below a setup margin of 0.1 ns at the slow corner (below).
+# path below a setup margin of 0.1 ns at the slow corner, and delays each hold miss at the fast corner (below).
 
 source $::env(TIA_ROOT)/flow/common/setup.tcl
 set ::clock_tree_built 1
 set spef $::env(CHANNEL_ECO_SPEF)
-if {![file readable $spef]} {
-  error "eco: no parasitics at $spef"
+set fast_spef [file join [file dirname $spef] fast_1p32V_m40C.spef]
+foreach file [list $spef $fast_spef] {
+  if {![file readable $file]} {
+    error "eco: no parasitics at $file"
+  }
 }
-load_stage route.odb slow
+load_stage route.odb {slow fast}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-read_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $fast_spef
 set block [ord::get_db_block]
 
-# Find the pins over their slew limit
-proc over_slew_limit {} {
+# Find the pins over their slew or capacitance limit
+proc over_slew_limit {{check -max_slew}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types $check -violators
   set report [sta::redirect_string_end]
   set pins {}
   foreach line [split $report "\n"] {
@@ -44,7 +48,9 @@ set touched {}
 set resized {}
 set over [over_slew_limit]
 puts "eco: [llength $over] pins over their slew limit"
-foreach entry $over {
+set over_capacitance [over_slew_limit -max_capacitance]
+puts "eco: [llength $over_capacitance] pins over their capacitance limit"
+foreach entry [concat $over $over_capacitance] {
   lassign $entry pin_name slew max_slew
   set net [get_nets -of_objects [get_pins $pin_name]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -67,10 +73,13 @@ foreach entry $over {
   if {$larger eq ""} {
     error "eco: no larger cell than $master for $pin_name"
   }
+  if {[lsearch -exact $resized $inst] >= 0} {
+    continue
+  }
   replace_cell [get_cells -of_objects $driver] $larger
   lappend resized $inst
   lappend touched [sta::sta_to_db_net $net]
-  puts [format "eco: %s %.3f ns of %.3f ns, %s %s -> %s" $pin_name $slew $max_slew [$inst getName] $master $larger]
+  puts [format "eco: %s %.3f of %.3f, %s %s -> %s" $pin_name $slew $max_slew [$inst getName] $master $larger]
 }
 
 # Size up the gates of the paths below the setup margin
@@ -105,6 +114,52 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "eco: setup at the slow corner %.3f -> %.3f ns, %d sizing steps" $before_slack $after_slack $steps]
+
+# Delay the hold misses at the fast corner
+# The routed channel of the restart repairs missed hold by 0.008 ns at the fast corner on a scan path in func mode,
+# which the flow's repair before detailed routing had estimated as met. A delay cell goes before the endpoint's own
+# pin, so that no other path slows, and only where the endpoint's setup slack takes it. The cell adds far more than
+# the margin, which covers the resized gates' new wires; at 0.06 ns, the chip's margin, 100 endpoints would qualify.
+set hold_margin 0.02
+set hold_master sg13g2_dlygate4sd3_1
+set setup_room 1.5
+set delay_cells 0
+# Collect the endpoints before the first edit, which leaves the path objects stale
+set path_ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+puts "eco: [llength $path_ends] endpoints below $hold_margin ns of hold"
+set hold_edits {}
+foreach path_end $path_ends {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set endpoint_name [get_full_name [lindex [[$path_end path] pins] 0]]
+  lappend hold_edits [list $endpoint_name $slack]
+}
+foreach edit $hold_edits {
+  lassign $edit endpoint_name slack
+  set endpoint [get_pins $endpoint_name]
+  set setup_slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]]
+  if {$setup_slack < $setup_room} {
+    error [format "eco: hold %.3f ns at %s, whose setup slack of %.3f ns takes no delay cell" $slack \
+      $endpoint_name $setup_slack]
+  }
+  set old_net [sta::sta_to_db_net [get_nets -of_objects $endpoint]]
+  set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getLocation] {
+    ord::dbu_to_microns $value
+  }]
+  set made [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_master] 0] -load_pins $endpoint -location $location \
+    -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells]
+  set buffer [$block findInst $made]
+  if {$buffer eq "NULL"} {
+    set buffer [sta::sta_to_db_inst [get_cells $made]]
+  }
+  if {$buffer eq "NULL"} {
+    error "eco: insert_buffer before $endpoint_name made no cell ($made)"
+  }
+  lappend resized $buffer
+  lappend touched $old_net
+  puts [format "eco: %s before %s (hold %.3f ns, setup %.3f ns)" $hold_master $endpoint_name $slack $setup_slack]
+  incr delay_cells
+}
+puts "eco: $delay_cells delay cells"
 
 if {[llength $resized] == 0} {
   error "eco: nothing to change"
@@ -172,4 +227,6 @@ if {[check_antennas -report_file $scratch/eco_antenna.rpt]} {
 # Check the slews again on the sign-off parasitics of the untouched nets
 set left [over_slew_limit]
 puts "eco: [llength $left] pins over their slew limit after the ECO (touched nets estimated)"
+set left [over_slew_limit -max_capacitance]
+puts "eco: [llength $left] pins over their capacitance limit after the ECO (touched nets estimated)"
 save_stage route_eco
