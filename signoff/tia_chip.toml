@@ -124,7 +124,7 @@ reason = "the 5 pF board load lies above the pad's own 0.7 to 2.6 pF limit but i
 # Clock-domain crossings of the shared logic
 [[crossing]]
 scheme = "other"
-from = ["cap_clk", "cap_data", "cap_frame", "cap_rst_n", "core_clk", "rst_n", "hl_in_data", "hl_in_valid", "hl_out_ready", "u_shared.u_transmitter.hl_out_data_q", "u_shared.u_transmitter.hl_out_valid_q", "u_shared.u_clock_divider.hl_clk_core", "u_shared.u_event_fifo0.ev_data", "u_shared.u_bist_control.ch0_result_q[0]", "u_shared.u_response_queue.entry_q[1][31]", "u_shared.u_result_input0.entry_q[1][5]", "u_shared.u_result_input0.entry_q[3][5]"]
+from = ["cap_clk", "cap_data", "cap_frame", "cap_rst_n", "core_clk", "rst_n", "hl_in_data", "hl_in_valid", "hl_out_ready", "u_shared.u_transmitter.hl_out_data_q", "u_shared.u_transmitter.hl_out_valid_q", "u_shared.u_clock_divider.hl_clk_core", "u_shared.u_event_fifo0.ev_data", "u_shared.u_bist_control.ch0_result_q[0]", "u_shared.u_response_queue.entry_q[0][21]", "u_shared.u_result_input0.entry_q[1][5]", "u_shared.u_result_input0.entry_q[1][3]"]
 to = ["u_shared.u_tap.u_boundary_scan.shift_q"]
 reason = "the boundary-scan register takes each pin at Capture-DR on tck in SAMPLE/PRELOAD and EXTEST; IEEE 1149.1 leaves a pin that changes at that edge free to read either value. The last four names are the core registers that the placement-ordered chains put ahead of a boundary-scan cell; their scan path is used only in shift mode, where every register runs on core_clk, and they change with each stitch"
 
