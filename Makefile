@@ -4,8 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # The build's pinned thread count: every stage's stamp holds its command, so a stage run with another count is
-# built again, and its result can differ. CI pins its own (scripts/ci.sh).
-THREADS ?= 8
+# built again, and its result can differ. CI pins its own (scripts/ci.sh). Release 1.0.1 was built at 8 and the
+# repair run at 12.
+THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad

@@ -45,8 +45,7 @@ Sign-off runs it under Verilator with twelve runs, the most that sign-off accept
 The bench also starts from all-ones and random register states (Verilator's ``+verilator+rand+reset``), with the same result.
 
 The ``totals`` run is long because a calibration of 65,536 hits needs 65,536 frames of 3N+4 cycles, about 1.5 million core cycles.
-In ``signoff run signoff/tia_channel.toml --only bench`` the twelve runs took 44 s in all, 33 s of them in ``totals``.
-That is over the 40 s that sign-off aims at, and it notes that gate-level simulation and the mutants, which repeat every run, become slow.
+In the repair run's channel sign-off the twelve runs took 20.9 s of simulation in all (sign-off's ``rtl_simulation_s``); on an earlier, slower machine they took 44 s, 33 s of them in ``totals``, over the 40 s that sign-off aims at.
 
 Own checks
 ----------
@@ -314,8 +313,9 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlists (``make gl-xcheck``) probes every register of both netlists after an idle reset and again after traffic, except the scan chains' lockup latches and the two groups of data registers that the plan allows an unknown value (Resets, Data registers after reset). Registers without a reset are not probed at all, and the registers that load from an SRAM read register in every cycle are checked only at the core edges at which their qualifier is set. Each exception is named in ``tb/xcheck/probes.py``, and a name that the netlist lacks stops the check. The traffic is short: both channels are calibrated from four events each and then take twelve events each, which gives the two records per channel that are checked bit by bit on ``hl_out_data``. Qualified reads reach MTIE intervals with m(k) up to 8 and TDEV intervals with m(k) up to 2 only, and no BIST run, no reset in traffic and no host table read is simulated in four states. The RTL check (``make xcheck-reset``) runs the same bench but probes only the registers with a reset behind the control outputs. The netlist check failed on a channel netlist with the reset of ``u_calibration.table_valid`` removed (642 register bits unknown after idle) and on one with ``u_mtie.range_valid`` held at 1 (192 unknown bits in the first record of each channel).
 * Up to commit 501f121 (release 1.0) the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order. In release 1.0.1 two clean builds in different folders and environments gave the same databases of both levels byte for byte through the chip's final database, and the release run on an AMD machine gave the channel's figures of an earlier pair on an Intel one. The second build was not signed off, and no build at another thread count was compared.
-* No ECO step repairs the channel's hold, so its margin is what the flow's hold repair leaves: +0.021 ns at the fast corner in the release 1.0.1 run, +0.017 ns in release 1.0's, +0.023 ns on channel route 5.
-* The capture port registers of the chip sit near the sign-off's port-skew limit: 0.475 ns of 0.5 ns at the slow corner in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's, 0.478 ns on route 19.
+* The channel's ECO delays only hold paths below 0.02 ns at the fast corner, with a delay cell before the endpoint pin, so the margin left is about that: +0.020 ns in the repair run after six delay cells. Before the ECO had a hold step, the flow's repair alone left +0.021 ns in the release 1.0.1 run and +0.017 ns in release 1.0's.
+* The register view of a host calibration change that waits for its null frame (``STATUS[0]`` to ``[3]`` and ``CAL_COUNT`` showing the clear or conversion that the new mode starts) is covered by no test with a frame in progress: the channel bench's calibration case offers no event around the change, so its null frame follows at once and the view and the registers agree within a few cycles.
+* The capture port registers of the chip can sit near the sign-off's port-skew limit: 0.194 ns of 0.5 ns at the slow corner in the repair run, but 0.475 ns in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's and 0.478 ns on route 19.
 * The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout and on release 1.0.1's.
 * ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
 * Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined by the specification, and the design then converts the calibration table at one acknowledge timing and leaves it untouched at the others (Mutants, Survivors left). No test covers the case.
@@ -324,4 +324,4 @@ Known weaknesses
 * The shared read mux of the command unit and the read mux of ``u_event_fifo1`` were placed on both sides of u_ch1 by global placement, which is not timing driven; routes 8 to 12 moved the worst of them between -0.30 and -1.04 ns with no change to that logic. Route 13 keeps each such cone on one side (``settle_cones``), and both read paths meet; wider uses of the rule, and moving whole modules into the spine, left global routing with overflow in the strip above the result buffer (route 13 record).
 * Placing the core reset synchronizer between the two channels' reset pins overflowed global routing by 8 edges on route 13's trial; the synchronizer stays where placement puts it, and since route 15 the channels take their reset from a register of their own beside their pins.
 * The response queue's assertion that no pop comes without a held response skips the first two link edges: gate-level runs of the chip RTL from random register values hold the registered pop high before the reset reaches it.
-* The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4 and from route 14 to route 15. On route 15 the synthesis also no longer merges the top bit of ``u_event_fifo0``'s drop count with its Gray copy, so that name left the synchroniser entry.
+* The sign-off crossing entry for the boundary-scan register names the core registers that the placement-ordered chains put ahead of a boundary-scan cell; those names change with the stitch, as they did from route 3 to route 4, from route 14 to route 15 and from release 1.0.1 to the repair run. On route 15 the synthesis also no longer merges the top bit of ``u_event_fifo0``'s drop count with its Gray copy, so that name left the synchroniser entry.

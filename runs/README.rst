@@ -148,6 +148,36 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, LVS clean
      - 2208.00 x 895.86 um
      - release_1_0_1.rst
+   * - tia_channel
+     - repair run, first route (repaired RTL, commit c20a17c)
+     - routed; slack run before the ECO
+     - -0.326 at ``scan_out[0]`` (its chain's lockup latch 1 mm from the port), left by the ECO
+     - -
+     - -0.015 fast
+     - 0
+     - not judged
+     - 2208.00 x 895.86 um
+     - repair_run.rst
+   * - tia_channel
+     - repair run, second route (last latch beside its port, e69aea0)
+     - ECO, GDS, full sign-off: SIGNOFF FAIL, 26 passed, failed electrical (311.7 fF of 300) and slack (hold)
+     - +0.189 after the ECO; -0.369 before it
+     - 0
+     - -0.008 fast
+     - 0
+     - 0 router markers
+     - 2208.00 x 895.86 um
+     - repair_run.rst
+   * - tia_channel
+     - repair run, final (ECO sizes capacitance and delays hold, 23d3435; flow of 439277f, 12 threads)
+     - ECO, GDS, full sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +0.190 (sign-off, extracted, slow); -0.369 before the ECO
+     - 0
+     - +0.020 fast (6 delay cells)
+     - 0
+     - 0 router markers, 0 deck markers, LVS clean
+     - 2208.00 x 895.86 um
+     - repair_run.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -358,6 +388,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers
      - core 2388.96 um, band 253.26 um, spine 343.98 um
      - tia_chip_zones.rst
- ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (release run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (release run).
+   * - tia_chip
+     - repair run (flow of 439277f on the final repair channel, 12 threads)
+     - ECO, filled and sealed GDS; full sign-off with ``--record``: SIGNOFF OPEN, 29 passed, only the routing tool row open; own checks pass; hand-off package
+     - +0.116 func, capture and bist (``last_channel_q`` into ``u_result_input0``), +0.431 at ``tdo``; +0.003 before the ECO
+     - 0
+     - +0.223 slow, +0.063 fast
+     - 0
+     - DRC 3 of 3, LVS clean, antenna clean
+     - core 2388.96 um at 52.1%, die 3175.20 um
+     - repair_run.rst
+
+ ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (repair run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (repair run).
 
 Other records: ``layout_reproducibility.rst`` (pairs of builds in different environments, 2026-12-23), ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
