@@ -120,8 +120,9 @@ The late own checks all passed: ``check-channel`` 35 of 35, ``check-chip`` 45 of
 ``check-chains`` (8 chains of 2,212 to 2,215 flops, the longest 0.14% over the shortest), ``flat-timing`` (setup
 +0.116 ns at the top, hold +0.022 ns at the fast corner inside a channel), ``shift-power`` (1.25 times the larger of
 functional, shift and BIST power at every level) and ``ir-combined`` (at most 0.879% on VDD and 1.096% on VSS, the
-top alone 1.046% on VSS against its share of 1.26%). ``make handoff`` wrote the package of 43 files; its manifest
-names both verdicts.
+top alone 1.046% on VSS against its share of 1.26%). ``make handoff`` wrote the package of 43 files; run again once the record was
+committed, its manifest names commit 99f4631 with a clean tree and both verdicts. A fresh clone of 99f4631 with an
+empty HOME passed ``.ci/run``, 12 of 12 in 1,119 s.
 
 Figures
 -------
