@@ -319,7 +319,11 @@ A discontinuity (a flagged event, a calibration mode change, a BIST run, or a lo
 The host's restart bit does the same.
 A flagged event becomes event 0 of the new lock.
 A host restart or calibration change acts in a null frame that follows the frame in progress, up to 3N+13 cycles after its answer.
-Until that frame has copied the lengths, the register file shows the restarted state (``SAMPLE_COUNT`` 0, ``M_USED`` as the copy will set it, ``STATUS[4]`` low, and the clear or conversion that the new mode starts), and every copy takes the lengths written before the request, so each later request sees it done.
+The change is decided at its answer, so every later request sees it done.
+The register file shows the restarted state until that frame has copied the lengths (``SAMPLE_COUNT`` 0, ``M_USED`` as the copy will set it, ``STATUS[4]`` low, and the clear or conversion that the new mode starts), and every copy in that time takes the lengths written before the request.
+The close takes ``CTRL[3]`` as it stood at the answer, and its freeze shows in ``CTRL`` once the frame in progress has decided its sample, at most 14 cycles after the answer.
+A later ``CTRL`` write drops a freeze that is not yet done, since it writes both bits.
+A close request answered after the change clears with the records closed after it, not with the change's own close.
 The end of a BIST run copies ``M_NEXT`` into ``M_USED``, since the first event after the run starts a new lock without a null frame.
 
 At the close the whole record is copied into a record bank of registers, and the bank drains through ``res_`` while the next period runs, so a record never holds up the edge pipeline.

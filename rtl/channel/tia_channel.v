@@ -88,6 +88,7 @@ module tia_channel #(
     wire                      restart_command;
     wire                      cal_command;
     wire                      command_now;
+    wire                      control_written;
     wire                      freeze_set;
     wire                      table_valid;
     wire                      clearing;
@@ -320,6 +321,7 @@ module tia_channel #(
         .cal_command        (cal_command),
         .freeze             (ctrl[2]),
         .freeze_at_close    (ctrl[3]),
+        .control_write      (control_written),
         .lengths_next       (lengths_next),
         .bank_busy          (bank_busy),
         .bist_close_request (bist_close_request),
@@ -531,6 +533,7 @@ module tia_channel #(
         .restart_command (restart_command),
         .cal_command     (cal_command),
         .command_now     (command_now),
+        .control_written (control_written),
         .freeze_set      (freeze_set),
         .bist_end        (bist_end),
         .table_valid     (table_valid),

@@ -22,6 +22,7 @@ module tia_record_control #(
     input  wire                      cal_command,
     input  wire                      freeze,
     input  wire                      freeze_at_close,
+    input  wire                      control_write,
     input  wire [8*INTERVALS-1:0]    lengths_next,
     input  wire                      bank_busy,
     input  wire                      bist_close_request,
@@ -61,6 +62,8 @@ module tia_record_control #(
     reg  [31:0] discards;
     reg         uncal_seen;
     reg         close_pending;
+    reg         close_after;
+    reg         freeze_armed;
     reg  [8:0]  history_q;
     reg         disc_host;
     reg         null_host;
@@ -82,6 +85,13 @@ module tia_record_control #(
     wire        copy_now;
     wire        close_now;
     wire        restart_done;
+    wire        held;
+    wire        arm;
+    wire        freeze_restart;
+    wire        loop_undecided;
+    wire        freeze_early;
+    wire        freeze_close;
+    wire        close_late;
     wire [8*INTERVALS-1:0] copy_source;
 
     // Keep the next sample number in its own register
@@ -100,6 +110,20 @@ module tia_record_control #(
     assign closing_sample = decide & sample & ((count_next >= {1'b0, period_length}) | close_pending);
     assign closing = closing_disc | closing_sample;
 
+    // Decide a host restart's close at its answer
+    // The restart closes the record that holds the events taken before its answer, in a null frame that can come a
+    // frame later. It takes CTRL[3] as written up to its answer, and its freeze is done as soon as the frame in
+    // progress has decided its sample, so every later request sees the ring frozen. A later CTRL write replaces
+    // what that freeze would set, so it drops a freeze not yet done. A close request answered after the restart waits
+    // for its null frame and is kept for the next sample.
+    assign held = restart_held | restart_command | cal_command;
+    assign arm = (restart_command | cal_command) & ~restart_held;
+    assign freeze_restart = arm ? freeze_at_close : freeze_armed;
+    assign loop_undecided = kind_loop & (phase != 6'd0) & (phase <= 6'd12);
+    assign freeze_early = held & freeze_restart & (count != 16'd0) & ~loop_undecided & ~control_write;
+    assign freeze_close = held ? (freeze_restart & ~control_write) : freeze_at_close;
+    assign close_late = close_command & held;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 16'd0;
@@ -113,8 +137,10 @@ module tia_record_control #(
             flag_lock <= 1'b0;
             record_samples <= 16'd0;
             freeze_set <= 1'b0;
+            freeze_armed <= 1'b0;
         end else begin
-            freeze_set <= closing & freeze_at_close;
+            freeze_set <= closing ? freeze_close : freeze_early;
+            freeze_armed <= held & freeze_restart & ~closing & ~freeze_early & ~control_write;
             if (closing) begin
                 count <= 16'd0;
                 uncal_seen <= 1'b0;
@@ -169,6 +195,7 @@ module tia_record_control #(
             null_host <= 1'b0;
             cal_mode_load <= 1'b0;
             close_pending <= 1'b0;
+            close_after <= 1'b0;
         end else begin
             disc_pending <= (disc_pending & ~null_start) | restart_command | cal_command;
             disc_host <= (disc_host & ~null_start) | restart_command;
@@ -177,7 +204,12 @@ module tia_record_control #(
             if (null_start) begin
                 null_host <= disc_host;
             end
-            if (close_command) begin
+            if (restart_done) begin
+                close_after <= 1'b0;
+            end else if (close_late) begin
+                close_after <= 1'b1;
+            end
+            if ((restart_done && (close_after || close_late)) || (close_command && !held)) begin
                 close_pending <= 1'b1;
             end else if (closing) begin
                 close_pending <= 1'b0;

@@ -23,6 +23,7 @@ module tia_registers #(
     output reg                       restart_command,
     output reg                       cal_command,
     output wire                      command_now,
+    output wire                      control_written,
     input  wire                      freeze_set,
     input  wire                      bist_end,
     input  wire                      table_valid,
@@ -198,6 +199,7 @@ module tia_registers #(
     // that every event the host sends after it follows the discontinuity.
     assign control_write = (state == IDLE) & req_q & write_q & (addr_q == 13'd0);
     assign command_now = control_write & (wdata_q[5] | (ctrl[0] & ~wdata_q[0]) | (wdata_q[1] != ctrl[1]));
+    assign control_written = control_write & (wdata_q[31:6] == 26'd0);
 
     // Serve one request at a time
     assign host_req = (state == WAIT_GRANT) & ~pending_busy;
@@ -300,6 +302,14 @@ module tia_registers #(
             close_command <= 1'b0;
             restart_command <= 1'b0;
             cal_command <= 1'b0;
+
+            // Freeze the ring at a record close
+            // A CTRL write in the same cycle is taken as the later request and replaces both bits.
+            if (freeze_set) begin
+                ctrl[2] <= 1'b1;
+                ctrl[3] <= 1'b0;
+            end
+
             if (state == IDLE && req_q && write_q && is_register && register_mapped && register_writable
                 && value_legal) begin
                 if (addr_q[9:4] == 6'd1) begin
@@ -323,12 +333,6 @@ module tia_registers #(
                         default: ;
                     endcase
                 end
-            end
-
-            // Let the channel's own events win over a host write
-            if (freeze_set) begin
-                ctrl[2] <= 1'b1;
-                ctrl[3] <= 1'b0;
             end
             if (bist_end) begin
                 ctrl[1] <= 1'b0;
