@@ -315,7 +315,7 @@ Known weaknesses
 * Up to commit 501f121 (release 1.0) the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order. In release 1.0.1 two clean builds in different folders and environments gave the same databases of both levels byte for byte through the chip's final database, and the release run on an AMD machine gave the channel's figures of an earlier pair on an Intel one. The second build was not signed off, and no build at another thread count was compared.
 * The channel's ECO delays only hold paths below 0.02 ns at the fast corner, with a delay cell before the endpoint pin, so the margin left is about that: +0.020 ns in the repair run after six delay cells. Before the ECO had a hold step, the flow's repair alone left +0.021 ns in the release 1.0.1 run and +0.017 ns in release 1.0's.
 * The register view of a host calibration change that waits for its null frame (``STATUS[0]`` to ``[3]`` and ``CAL_COUNT`` showing the clear or conversion that the new mode starts) is covered by no test with a frame in progress: the channel bench's calibration case offers no event around the change, so its null frame follows at once and the view and the registers agree within a few cycles.
-* The close and freeze cases around a restart offer no event near the restart, so the freeze that waits for the frame in progress, and a ``CTRL`` write that drops it, are not simulated. The close case holds ``res_ready`` high, since at half rate the restart's record is still in the bank when the close request's record closes and the second one is lost, as the interface allows. The cases do not read the TIE ring, so the point at which the freeze takes effect is not checked.
+* Two of the five cases around a restart take an event one or two cycles before the restart is decoded. One checks that the freeze waits for that sample's TIE (``TIE_INDEX`` 6 after a record of six), which a copy of the RTL without the wait failed. The other writes ``CTRL`` in the cycle after the answer and checks that no freeze is left behind, which a copy that keeps the freeze failed; at the ports it cannot tell a dropped freeze from one done and then cleared. No case checks when the freeze first shows in ``CTRL``, and none reads the TIE ring. The close case holds ``res_ready`` high, since at half rate the restart's record is still in the bank when the close request's record closes and the second one is lost, as the interface allows.
 * The capture port registers of the chip can sit near the sign-off's port-skew limit: 0.194 ns of 0.5 ns at the slow corner in the repair run, but 0.475 ns in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's and 0.478 ns on route 19.
 * The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout and on release 1.0.1's.
 * ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
