@@ -58,7 +58,7 @@ Own checks
      - What it covers
    * - channel bench
      - ``make bench-intervals``
-     - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, the record bank while it drains, a restart, a cleared ``CTRL[0]`` and a calibration change each read back in the next request (``SAMPLE_COUNT`` 0, ``M_USED`` the lengths written before it), ``M_NEXT`` written during a BIST run copied at its end, and close and freeze requests around a restart (a close request answered after the restart closes the record after the next sample, a freeze requested after it waits for the next close, and a freeze pending at the restart reads done in the next request)
+     - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, the record bank while it drains, a restart, a cleared ``CTRL[0]`` and a calibration change each read back in the next request (``SAMPLE_COUNT`` 0, ``M_USED`` the lengths written before it), ``M_NEXT`` written during a BIST run copied at its end, and close and freeze requests around a restart (a close request answered after the restart closes the record after the next sample, a freeze requested after it waits for the next close, a freeze pending at the restart reads done in the next request, and two cases with a sample in flight at the restart)
    * - reset check
      - ``make xcheck-reset``
      - four-state Icarus run of the ``tia_chip`` RTL: no control output, and no register with a reset behind one, is unknown after the resets
@@ -208,9 +208,8 @@ The channel's sign-off on route 2, with ``totals`` in the bench, drew 27 of 30 a
 Current draws
 ~~~~~~~~~~~~~
 
-The draws below were made on the current RTL with ``signoff run signoff/tia_channel.toml --only mutants -j 3`` and ``signoff run signoff/tia_chip.toml --only mutants -j 3``, each into an output folder of its own.
-At the channel level the first row is the bench as it stood and the second adds the channel testbench (below).
-The chip's draw was made before and after that change and gave the same result both times, since its bench did not change.
+The draws below come from the sign-off of each level in the restart close run, on the current RTL.
+At the channel level the first row counts the chip testbench alone, as a release does, and the second adds the channel testbench (below).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +221,7 @@ The chip's draw was made before and after that change and gave the same result b
    * - tia_channel
      - chip testbench
      - 27 of 30, 3 more proved equivalent
-     - 19 of 20, 3 more proved equivalent
+     - 17 of 20, 2 more proved equivalent
    * - tia_channel
      - chip and channel testbenches
      - 28 of 30, 3 more proved equivalent
@@ -238,7 +237,7 @@ Channel testbench in the channel's draw
 The chip testbench reaches the channel only through the shared logic.
 ``signoff/tia_channel.toml`` therefore adds the channel testbench as an extra bench, with one run of ``tb/channel/tia_channel_tb.sv`` on the ``intervals6`` case, ``res_ready`` high in half the cycles and seed 2, which takes about 0.2 s.
 The channel is built there with its own parameters (``DEFAULT_PARAMETERS``), because a sign-off bench may not override them.
-An extra bench counts in the draw and in coverage but not at a release, where the chip testbench alone gives 27 of 30 and 18 of 20 (90% in both sets, as the sign-off notes).
+An extra bench counts in the draw and in coverage but not at a release, where the chip testbench alone gives 27 of 30 and 17 of 20 (90% and 85%, as the sign-off notes; the limits are 85% and 70%). In the restart close run the channel testbench alone caught two control mutants, among them a ``CTRL`` write that no longer drops a pending freeze.
 
 Two checks were added to the channel testbench for this.
 Every accepted write of ``CTRL`` that restarts lock or changes the calibration bit must find ``ev_ready`` low in the cycle of its ``cfg_ack`` (Lohja-TIA interface, Register rules).
@@ -313,10 +312,10 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlists (``make gl-xcheck``) probes every register of both netlists after an idle reset and again after traffic, except the scan chains' lockup latches and the two groups of data registers that the plan allows an unknown value (Resets, Data registers after reset). Registers without a reset are not probed at all, and the registers that load from an SRAM read register in every cycle are checked only at the core edges at which their qualifier is set. Each exception is named in ``tb/xcheck/probes.py``, and a name that the netlist lacks stops the check. The traffic is short: both channels are calibrated from four events each and then take twelve events each, which gives the two records per channel that are checked bit by bit on ``hl_out_data``. Qualified reads reach MTIE intervals with m(k) up to 8 and TDEV intervals with m(k) up to 2 only, and no BIST run, no reset in traffic and no host table read is simulated in four states. The RTL check (``make xcheck-reset``) runs the same bench but probes only the registers with a reset behind the control outputs. The netlist check failed on a channel netlist with the reset of ``u_calibration.table_valid`` removed (642 register bits unknown after idle) and on one with ``u_mtie.range_valid`` held at 1 (192 unknown bits in the first record of each channel).
 * Up to commit 501f121 (release 1.0) the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order. In release 1.0.1 two clean builds in different folders and environments gave the same databases of both levels byte for byte through the chip's final database, and the release run on an AMD machine gave the channel's figures of an earlier pair on an Intel one. The second build was not signed off, and no build at another thread count was compared.
-* The channel's ECO delays only hold paths below 0.02 ns at the fast corner, with a delay cell before the endpoint pin, so the margin left is about that: +0.020 ns in the repair run after six delay cells. Before the ECO had a hold step, the flow's repair alone left +0.021 ns in the release 1.0.1 run and +0.017 ns in release 1.0's.
+* The channel's ECO delays only hold paths below 0.02 ns at the fast corner, with a delay cell before the endpoint pin, so the margin left can be about that: +0.020 ns in the repair run after six delay cells, and +0.026 ns in the restart close run, where no path was below 0.02 ns. Before the ECO had a hold step, the flow's repair alone left +0.021 ns in the release 1.0.1 run and +0.017 ns in release 1.0's.
 * The register view of a host calibration change that waits for its null frame (``STATUS[0]`` to ``[3]`` and ``CAL_COUNT`` showing the clear or conversion that the new mode starts) is covered by no test with a frame in progress: the channel bench's calibration case offers no event around the change, so its null frame follows at once and the view and the registers agree within a few cycles.
 * Two of the five cases around a restart take an event one or two cycles before the restart is decoded. One checks that the freeze waits for that sample's TIE (``TIE_INDEX`` 6 after a record of six), which a copy of the RTL without the wait failed. The other writes ``CTRL`` in the cycle after the answer and checks that no freeze is left behind, which a copy that keeps the freeze failed; at the ports it cannot tell a dropped freeze from one done and then cleared. No case checks when the freeze first shows in ``CTRL``, and none reads the TIE ring. The close case holds ``res_ready`` high, since at half rate the restart's record is still in the bank when the close request's record closes and the second one is lost, as the interface allows.
-* The capture port registers of the chip can sit near the sign-off's port-skew limit: 0.194 ns of 0.5 ns at the slow corner in the repair run, but 0.475 ns in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's and 0.478 ns on route 19.
+* The capture port registers of the chip can sit near the sign-off's port-skew limit: 0.200 ns of 0.5 ns at the slow corner in the restart close run, 0.194 ns in the repair run, but 0.475 ns in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's and 0.478 ns on route 19.
 * The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout and on release 1.0.1's.
 * ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
 * Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined by the specification, and the design then converts the calibration table at one acknowledge timing and leaves it untouched at the others (Mutants, Survivors left). No test covers the case.

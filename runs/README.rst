@@ -178,6 +178,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, LVS clean
      - 2208.00 x 895.86 um
      - repair_run.rst
+   * - tia_channel
+     - restart close run (restart close decided at the answer, 6a6596f; flow of 439277f, files of cabf60e, 12 threads)
+     - ECO, GDS, full sign-off with ``--record``: SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
+     - +0.157 (sign-off, extracted, slow; ``u_cal_ram`` into ``u_loop``); -0.462 before the ECO
+     - 0
+     - +0.026 fast (no delay cell)
+     - 0
+     - 0 router markers, 0 deck markers, LVS clean
+     - 2208.00 x 895.86 um
+     - restart_close_run.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -398,7 +408,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - DRC 3 of 3, LVS clean, antenna clean
      - core 2388.96 um at 52.1%, die 3175.20 um
      - repair_run.rst
+   * - tia_chip
+     - restart close run (flow of 439277f on the restart close channel, files of cabf60e, 12 threads)
+     - ECO, filled and sealed GDS; full sign-off with ``--record``: SIGNOFF OPEN, 29 passed, only the routing tool row open (run again); own checks pass; hand-off package
+     - +0.121 func, capture and bist (``u_event_fifo1``'s ``read_binary_q[0]`` into ``ev_data[33]``), +0.428 at ``tdo``; +0.048 before the ECO
+     - 0
+     - +0.212 slow, +0.063 fast
+     - 0
+     - DRC 3 of 3, LVS clean, antenna clean
+     - core 2388.96 um at 52.1%, die 3175.20 um
+     - restart_close_run.rst
 
- ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (repair run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (repair run).
+ ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (restart close run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (restart close run).
 
 Other records: ``layout_reproducibility.rst`` (pairs of builds in different environments, 2026-12-23), ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
