@@ -156,7 +156,8 @@ Hand-off
 --------
 
 ``make handoff`` wrote the package of 43 files from this build; its manifest names commit e1a2574 with a clean tree,
-``tia_channel`` SIGNOFF PASS (28 passed) and ``tia_chip`` SIGNOFF OPEN (29 passed, open: routing).
+``tia_channel`` SIGNOFF PASS (28 passed) and ``tia_chip`` SIGNOFF OPEN (29 passed, open: routing). A fresh clone of b242279 with an empty HOME passed
+``.ci/run``, 12 of 12 in 1,068 s.
 
 No ECO or metal-change script became unneeded with this layout: both levels' ECO stages ran as part of the flow, and
 no patch was applied to a routed database outside it.
