@@ -444,8 +444,8 @@ When requests meet
      - the packer takes whole records, alternating between the channels
    * - ``M_NEXT`` written during a period
      - takes effect at the next record close or restart
-   * - read of a register that an event changes, within 3N+13 cycles after the event is taken
-     - each field takes the event in a cycle of its own in that time, so the order is free; an ``M_NEXT`` write answered in that time may or may not be copied by a close that the event causes
+   * - read of a register that an event changes, or a write, within 3N+13 cycles after the event is taken
+     - each field takes the event in a cycle of its own in that time, so the order is free: a read may see the event or not, and a write may act on it or not (an ``M_NEXT`` write may or may not be copied by a close that the event causes); a restart or calibration change follows the event, and so does every request answered after it, while the ``CTRL[2]`` and ``CTRL[3]`` of its own write may act on the event
 
 Result record
 ~~~~~~~~~~~~~
