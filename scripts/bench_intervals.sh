@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build=build/chbench
 cases=tests/cases
 intervals_list="6 10"
-phases="case bist reset refusals bank restart bist_lengths restart_requests"
+phases="case bist reset refusals bank restart bist_lengths restart_requests restart_whole"
 jobs=4
 run_seconds=600
 
