@@ -319,11 +319,16 @@ A discontinuity (a flagged event, a calibration mode change, a BIST run, or a lo
 The host's restart bit does the same.
 A flagged event becomes event 0 of the new lock.
 A host restart or calibration change acts in a null frame that follows the frame in progress, up to 3N+13 cycles after its answer.
-The change is decided at its answer, so every later request sees it done.
-The register file shows the restarted state until that frame has copied the lengths (``SAMPLE_COUNT`` 0, ``M_USED`` as the copy will set it, ``STATUS[4]`` low, and the clear or conversion that the new mode starts), and every copy in that time takes the lengths written before the request.
-The close takes ``CTRL[3]`` as it stood at the answer, and its freeze shows in ``CTRL`` once the frame in progress has decided its sample, at most 14 cycles after the answer.
-A later ``CTRL`` write drops a freeze that is not yet done, since it writes both bits.
+The change is decided at its answer, so every later request sees it done and acts on nothing before it.
+An event taken before the answer belongs to the record that the change closes.
+Register requests after the answer wait until that event's frame has passed phase 14, by which it has decided its sample, TIE, lock test and period end, so a later ``PERIOD_LEN``, ``LOCK_LIMIT``, ``LOOP`` or ``CTRL`` write never reaches it.
+The wait is at most 14 cycles, well within the 3N+12 cycles allowed for ``cfg_ack``.
+The statistics of that event keep the averaging shift written before the change, and a conversion that the change starts scales by the ``CAL_SHIFT`` written before it.
+The register file shows the restarted state until the null frame has copied the lengths (``SAMPLE_COUNT`` 0, ``RECORD_COUNT`` with the change's close counted, ``M_USED`` as the copy will set it, ``STATUS[4]`` low, and the clear or conversion that the new mode starts), and every copy in that time takes the lengths written before the request.
+``RECORD_COUNT[15:0]`` counts a close from the cycle after it is decided, while ``RECORD_COUNT[31:16]`` counts a lost record at its snapshot.
+The close takes ``CTRL[3]`` as it stood at the answer, and its freeze is in ``CTRL`` before the next register request is served.
 A close request answered after the change clears with the records closed after it, not with the change's own close.
+A change requested during a BIST run shows none of this until the run ends, and then takes ``M_NEXT`` and ``CAL_SHIFT`` as they stand at the run's end.
 The end of a BIST run copies ``M_NEXT`` into ``M_USED``, since the first event after the run starts a new lock without a null frame.
 
 At the close the whole record is copied into a record bank of registers, and the bank drains through ``res_`` while the next period runs, so a record never holds up the edge pipeline.

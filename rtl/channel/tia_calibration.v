@@ -12,6 +12,7 @@ module tia_calibration (
     input  wire        mode_value,
     input  wire        bist_end,
     input  wire [4:0]  cal_shift,
+    input  wire [4:0]  conversion_shift,
     input  wire [31:0] rdata,
     output reg         req_next,
     output reg         we_next,
@@ -81,7 +82,7 @@ module tia_calibration (
         end
     end
 
-    assign scale = cal_shift - 5'd15;
+    assign scale = conversion_shift - 5'd15;
     assign scaled = twice >> scale;
     assign entry = (|scaled[26:16]) ? 16'hFFFF : scaled[15:0];
 

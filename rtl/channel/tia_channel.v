@@ -81,6 +81,11 @@ module tia_channel #(
     wire [11:0]               loop_shifts;
     wire [31:0]               lock_limit;
     wire [4:0]                cal_shift;
+    wire [4:0]                conversion_shift;
+    wire [3:0]                average_shift;
+    wire                      request_wait;
+    wire                      close_decided;
+    wire                      restart_closes;
     wire [8*INTERVALS-1:0]    lengths_next;
     wire [8*INTERVALS-1:0]    lengths;
     wire [8*INTERVALS-1:0]    record_lengths;
@@ -88,7 +93,6 @@ module tia_channel #(
     wire                      restart_command;
     wire                      cal_command;
     wire                      command_now;
-    wire                      control_written;
     wire                      freeze_set;
     wire                      table_valid;
     wire                      clearing;
@@ -255,6 +259,7 @@ module tia_channel #(
         .mode_value        (ctrl[1]),
         .bist_end          (bist_end),
         .cal_shift         (cal_shift),
+        .conversion_shift  (conversion_shift),
         .rdata             (cal_rdata),
         .req_next          (cal_req_next),
         .we_next           (cal_we_next),
@@ -321,7 +326,6 @@ module tia_channel #(
         .cal_command        (cal_command),
         .freeze             (ctrl[2]),
         .freeze_at_close    (ctrl[3]),
-        .control_write      (control_written),
         .lengths_next       (lengths_next),
         .bank_busy          (bank_busy),
         .bist_close_request (bist_close_request),
@@ -332,6 +336,9 @@ module tia_channel #(
         .cal_mode_load      (cal_mode_load),
         .cal_pending        (cal_pending),
         .restart_held       (restart_held),
+        .request_wait       (request_wait),
+        .close_decided      (close_decided),
+        .restart_closes     (restart_closes),
         .lengths_restart    (lengths_restart),
         .sample_count       (sample_count),
         .sample_index       (sample_index),
@@ -414,7 +421,7 @@ module tia_channel #(
         .first          (first),
         .period         (period),
         .cycle_jitter   (cycle_jitter),
-        .average_shift  (loop_shifts[11:8]),
+        .average_shift  (average_shift),
         .early_jitter   (early_index[0]),
         .product_valid  (product_valid),
         .product_tag    (product_tag),
@@ -528,12 +535,13 @@ module tia_channel #(
         .loop_shifts     (loop_shifts),
         .lock_limit      (lock_limit),
         .cal_shift       (cal_shift),
+        .conversion_shift (conversion_shift),
+        .average_shift   (average_shift),
         .lengths_next    (lengths_next),
         .close_command   (close_command),
         .restart_command (restart_command),
         .cal_command     (cal_command),
         .command_now     (command_now),
-        .control_written (control_written),
         .freeze_set      (freeze_set),
         .bist_end        (bist_end),
         .table_valid     (table_valid),
@@ -543,6 +551,9 @@ module tia_channel #(
         .cal_mode        (cal_mode),
         .cal_held        (cal_pending | cal_command | cal_mode_load),
         .restart_held    (restart_held),
+        .request_wait    (request_wait),
+        .close_decided   (close_decided),
+        .restart_closes  (restart_closes),
         .lengths_restart (lengths_restart),
         .reached         (reached),
         .locked          (locked),

@@ -22,7 +22,6 @@ module tia_record_control #(
     input  wire                      cal_command,
     input  wire                      freeze,
     input  wire                      freeze_at_close,
-    input  wire                      control_write,
     input  wire [8*INTERVALS-1:0]    lengths_next,
     input  wire                      bank_busy,
     input  wire                      bist_close_request,
@@ -33,6 +32,9 @@ module tia_record_control #(
     output reg                       cal_mode_load,
     output reg                       cal_pending,
     output reg                       restart_held,
+    output wire                      request_wait,
+    output wire                      close_decided,
+    output wire                      restart_closes,
     output reg  [8*INTERVALS-1:0]    lengths_restart,
     output reg  [31:0]               sample_count,
     output wire [8:0]                sample_index,
@@ -64,6 +66,7 @@ module tia_record_control #(
     reg         close_pending;
     reg         close_after;
     reg         freeze_armed;
+    reg         restart_owed;
     reg  [8:0]  history_q;
     reg         disc_host;
     reg         null_host;
@@ -89,6 +92,7 @@ module tia_record_control #(
     wire        arm;
     wire        freeze_restart;
     wire        loop_undecided;
+    wire        frame_settling;
     wire        freeze_early;
     wire        freeze_close;
     wire        close_late;
@@ -113,16 +117,22 @@ module tia_record_control #(
     // Decide a host restart's close at its answer
     // The restart closes the record that holds the events taken before its answer, in a null frame that can come a
     // frame later. It takes CTRL[3] as written up to its answer, and its freeze is done as soon as the frame in
-    // progress has decided its sample, so every later request sees the ring frozen. A later CTRL write replaces
-    // what that freeze would set, so it drops a freeze not yet done. A close request answered after the restart waits
-    // for its null frame and is kept for the next sample.
+    // progress has decided its sample. A close request answered after the restart waits for its null frame and is
+    // kept for the next sample.
     assign held = restart_held | restart_command | cal_command;
     assign arm = (restart_command | cal_command) & ~restart_held;
     assign freeze_restart = arm ? freeze_at_close : freeze_armed;
     assign loop_undecided = kind_loop & (phase != 6'd0) & (phase <= 6'd12);
-    assign freeze_early = held & freeze_restart & (count != 16'd0) & ~loop_undecided & ~control_write;
-    assign freeze_close = held ? (freeze_restart & ~control_write) : freeze_at_close;
+    assign freeze_early = held & freeze_restart & (count != 16'd0) & ~loop_undecided;
+    assign freeze_close = held ? freeze_restart : freeze_at_close;
     assign close_late = close_command & held;
+
+    // Hold register requests while a restart settles
+    // An event taken before the answer decides its sample, TIE, lock test and period end by phase 12, and its
+    // freeze reaches CTRL two cycles later. Register requests wait for that, so every request after the answer
+    // sees the frame in progress done and acts on nothing before the restart.
+    assign frame_settling = ~kind_null & (phase != 6'd0) & (phase <= 6'd14);
+    assign request_wait = held & (frame_settling | freeze_set);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -140,7 +150,7 @@ module tia_record_control #(
             freeze_armed <= 1'b0;
         end else begin
             freeze_set <= closing ? freeze_close : freeze_early;
-            freeze_armed <= held & freeze_restart & ~closing & ~freeze_early & ~control_write;
+            freeze_armed <= held & freeze_restart & ~closing & ~freeze_early;
             if (closing) begin
                 count <= 16'd0;
                 uncal_seen <= 1'b0;
@@ -289,6 +299,22 @@ module tia_record_control #(
             if (closing_q) begin
                 record_lengths <= lengths;
             end
+        end
+    end
+
+    // Count a close before its snapshot
+    // A decided close is counted from the cycle after its decision, and a restart's own close from its answer
+    // until its null frame decides it.
+    assign close_decided = close_running & closing_q;
+    assign restart_closes = restart_owed & (count != 16'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_owed <= 1'b0;
+        end else if (restart_command || cal_command) begin
+            restart_owed <= 1'b1;
+        end else if (decide && kind_null) begin
+            restart_owed <= 1'b0;
         end
     end
 

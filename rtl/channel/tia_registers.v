@@ -18,12 +18,13 @@ module tia_registers #(
     output reg  [11:0]               loop_shifts,
     output reg  [31:0]               lock_limit,
     output reg  [4:0]                cal_shift,
+    output reg  [4:0]                conversion_shift,
+    output reg  [3:0]                average_shift,
     output reg  [8*INTERVALS-1:0]    lengths_next,
     output reg                       close_command,
     output reg                       restart_command,
     output reg                       cal_command,
     output wire                      command_now,
-    output wire                      control_written,
     input  wire                      freeze_set,
     input  wire                      bist_end,
     input  wire                      table_valid,
@@ -33,6 +34,9 @@ module tia_registers #(
     input  wire                      cal_mode,
     input  wire                      cal_held,
     input  wire                      restart_held,
+    input  wire                      request_wait,
+    input  wire                      close_decided,
+    input  wire                      restart_closes,
     input  wire [8*INTERVALS-1:0]    lengths_restart,
     input  wire                      reached,
     input  wire                      locked,
@@ -94,14 +98,22 @@ module tia_registers #(
     wire [7:0]  written_length;
     wire [31:0] kept_word;
     wire        write_done;
+    wire        waiting;
+    wire        serving;
+    wire        restart_shown;
     wire        control_write;
     wire        entering;
     wire        leaving;
     wire        clearing_shown;
     wire        converting_shown;
     wire [8*INTERVALS-1:0] lengths_shown;
+    wire [15:0] records_shown;
 
     // Register the request
+    // A register request that meets a settling restart is kept until the frame in progress is done.
+    assign waiting = (state == IDLE) & req_q & is_register & request_wait;
+    assign serving = (state == IDLE) & req_q & ~waiting;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_q <= 1'b0;
@@ -109,10 +121,12 @@ module tia_registers #(
             addr_q <= 13'd0;
             wdata_q <= 32'd0;
         end else begin
-            req_q <= cfg_req;
-            write_q <= cfg_write;
-            addr_q <= cfg_addr;
-            wdata_q <= cfg_wdata;
+            req_q <= cfg_req | waiting;
+            if (!waiting) begin
+                write_q <= cfg_write;
+                addr_q <= cfg_addr;
+                wdata_q <= cfg_wdata;
+            end
         end
     end
 
@@ -133,13 +147,16 @@ module tia_registers #(
 
     // Show a restart or calibration change as done from its answer
     // Its null frame can follow the frame in progress by up to 3N+13 cycles, and every request answered after the
-    // change must see it: no samples, the lengths written before it, no lock, and the clear or conversion that the
-    // new mode starts.
+    // change must see it: no samples, its close counted, the lengths written before it, no lock, and the clear or
+    // conversion that the new mode starts. A restart held back by a BIST run shows only after the run.
+    assign restart_shown = restart_held & ~bist_active & ~bist_end;
     assign entering = ctrl[1] & ~bist_active & ~clearing & ~converting & ~collecting & (cal_mode | cal_held);
     assign leaving = ~ctrl[1] & ~bist_active & collecting & (~cal_mode | cal_held);
     assign clearing_shown = clearing | entering;
     assign converting_shown = converting | leaving;
-    assign lengths_shown = restart_held ? lengths_restart : lengths_used;
+    assign lengths_shown = restart_shown ? lengths_restart : lengths_used;
+
+    assign records_shown = records_closed + {15'd0, close_decided} + {15'd0, restart_closes & ~bist_active};
 
     // Read the registers
     always @(*) begin
@@ -162,7 +179,7 @@ module tia_registers #(
                     register_writable = 1'b1;
                     value_legal = (wdata_q[31:6] == 26'd0);
                 end
-                4'h1: register_value = {24'd0, draining, bist_active, ctrl[2], locked & ~restart_held,
+                4'h1: register_value = {24'd0, draining, bist_active, ctrl[2], locked & ~restart_shown,
                     reached & ~entering, converting_shown, clearing_shown, table_valid & ~entering};
                 4'h2: begin
                     register_value = {16'd0, period_length};
@@ -185,9 +202,9 @@ module tia_registers #(
                 end
                 4'h6: register_value = entering ? 32'd0 : {7'd0, cal_count};
                 4'h7: register_value = {23'd0, tie_index};
-                4'h8: register_value = restart_held ? 32'd0 : sample_count;
+                4'h8: register_value = restart_shown ? 32'd0 : sample_count;
                 4'h9: register_value = discard_count;
-                4'hA: register_value = {records_lost, records_closed};
+                4'hA: register_value = {records_lost, records_shown};
                 4'hB: register_value = {28'd0, COUNT};
                 default: register_mapped = 1'b0;
             endcase
@@ -197,9 +214,8 @@ module tia_registers #(
     // Flag a restart or calibration change while it is decoded
     // The channel stops taking events from the cycle of the acknowledge, so
     // that every event the host sends after it follows the discontinuity.
-    assign control_write = (state == IDLE) & req_q & write_q & (addr_q == 13'd0);
+    assign control_write = serving & write_q & (addr_q == 13'd0);
     assign command_now = control_write & (wdata_q[5] | (ctrl[0] & ~wdata_q[0]) | (wdata_q[1] != ctrl[1]));
-    assign control_written = control_write & (wdata_q[31:6] == 26'd0);
 
     // Serve one request at a time
     assign host_req = (state == WAIT_GRANT) & ~pending_busy;
@@ -223,7 +239,7 @@ module tia_registers #(
             cfg_busy <= 1'b0;
             case (state)
                 IDLE: begin
-                    if (req_q) begin
+                    if (serving) begin
                         host_table <= table_select;
                         host_we <= write_q;
                         host_index <= (table_select == TABLE_CAL) ? addr_q[8:0] : addr_q[9:1];
@@ -286,6 +302,24 @@ module tia_registers #(
         end
     end
 
+    // Keep the settings that a restart's frames still read
+    // The averaging shift is read after phase 12 by a sample taken before a restart. The conversion that a
+    // calibration change starts scales by the shift written before the change's answer, or before the end of a
+    // BIST run that holds the change back. A change answered during a conversion never starts the next one.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            average_shift <= 4'h4;
+            conversion_shift <= 5'd16;
+        end else begin
+            if (!restart_held) begin
+                average_shift <= loop_shifts[11:8];
+            end
+            if ((cal_command || bist_end) && !converting) begin
+                conversion_shift <= cal_shift;
+            end
+        end
+    end
+
     // Apply register writes
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -310,7 +344,7 @@ module tia_registers #(
                 ctrl[3] <= 1'b0;
             end
 
-            if (state == IDLE && req_q && write_q && is_register && register_mapped && register_writable
+            if (serving && write_q && is_register && register_mapped && register_writable
                 && value_legal) begin
                 if (addr_q[9:4] == 6'd1) begin
                     for (interval = 0; interval < INTERVALS; interval = interval + 1) begin
