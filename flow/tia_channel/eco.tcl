@@ -43,8 +43,36 @@ proc over_slew_limit {{check -max_slew}} {
 remove_fillers
 global_route -start_incremental
 
-# Move each driver up one drive strength
 set touched {}
+
+# Route again every net whose extracted wire falls apart
+# The whole-restart layout's route left net9900 with a Metal2 stub that meets the rest of the net end to end but
+# not in the wire graph, so the extraction gave _59912_/A a network of its own, and the abstract views refuse a
+# partly annotated net. Such nets are rerouted with the touched ones.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "eco: unread annotation report"
+}
+set split_nets {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  if {[regexp {^\s*(clkload\d+/[XY])?\s*$|^Found} $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] != 1} {
+    error "eco: unread annotation line '$line'"
+  }
+  lappend split_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+}
+set split_nets [lsort -unique $split_nets]
+puts "eco: $partial partly annotated drivers, [llength $split_nets] nets routed again: $split_nets"
+foreach net_name $split_nets {
+  lappend touched [$block findNet $net_name]
+}
+
+# Move each driver up one drive strength
 set resized {}
 set over [over_slew_limit]
 puts "eco: [llength $over] pins over their slew limit"
