@@ -58,7 +58,7 @@ Own checks
      - What it covers
    * - channel bench
      - ``make bench-intervals``
-     - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, the record bank while it drains, a restart, a cleared ``CTRL[0]`` and a calibration change each read back in the next request (``SAMPLE_COUNT`` 0, ``M_USED`` the lengths written before it), ``M_NEXT`` written during a BIST run copied at its end, and close and freeze requests around a restart (a close request answered after the restart closes the record after the next sample, a freeze requested after it waits for the next close, a freeze pending at the restart reads done in the next request, and two cases with a sample in flight at the restart)
+     - ``tia_channel`` alone at INTERVALS 6 and 10 (the sign-off bench cannot override parameters), every record word against the model, three ``res_ready`` patterns including a random start, BIST, reset in traffic, refusals, the record bank while it drains, a restart, a cleared ``CTRL[0]`` and a calibration change each read back in the next request (``SAMPLE_COUNT`` 0, ``M_USED`` the lengths written before it), ``M_NEXT`` written during a BIST run copied at its end, and close and freeze requests around a restart (a close request answered after the restart closes the record after the next sample, a freeze requested after it waits for the next close, a freeze pending at the restart reads done in the next request, and two cases with a sample in flight at the restart), and a restart seen whole at its answer (``RECORD_COUNT`` in the next request after a restart, a cleared ``CTRL[0]`` and a calibration change, a ``PERIOD_LEN`` or ``LOOP`` write after a restart that meets a sample in flight, a restart and ``M_NEXT`` writes during a BIST run, ``TIE_INDEX``, ``CTRL`` and ``STATUS`` right after a restart with a pending freeze, ``STATUS`` right after ``CTRL[1]`` is set, and the answer cycle of a request against each phase of the frame in flight)
    * - reset check
      - ``make xcheck-reset``
      - four-state Icarus run of the ``tia_chip`` RTL: no control output, and no register with a reset behind one, is unknown after the resets
@@ -208,7 +208,7 @@ The channel's sign-off on route 2, with ``totals`` in the bench, drew 27 of 30 a
 Current draws
 ~~~~~~~~~~~~~
 
-The draws below come from the sign-off of each level in the restart close run, on the current RTL.
+The draws below come from the sign-off of each level in the whole restart run, on the current RTL.
 At the channel level the first row counts the chip testbench alone, as a release does, and the second adds the channel testbench (below).
 
 .. list-table::
@@ -220,7 +220,7 @@ At the channel level the first row counts the chip testbench alone, as a release
      - Control logic (bar 70%)
    * - tia_channel
      - chip testbench
-     - 27 of 30, 3 more proved equivalent
+     - 26 of 30, 3 more proved equivalent
      - 17 of 20, 2 more proved equivalent
    * - tia_channel
      - chip and channel testbenches
@@ -237,7 +237,7 @@ Channel testbench in the channel's draw
 The chip testbench reaches the channel only through the shared logic.
 ``signoff/tia_channel.toml`` therefore adds the channel testbench as an extra bench, with one run of ``tb/channel/tia_channel_tb.sv`` on the ``intervals6`` case, ``res_ready`` high in half the cycles and seed 2, which takes about 0.2 s.
 The channel is built there with its own parameters (``DEFAULT_PARAMETERS``), because a sign-off bench may not override them.
-An extra bench counts in the draw and in coverage but not at a release, where the chip testbench alone gives 27 of 30 and 17 of 20 (90% and 85%, as the sign-off notes; the limits are 85% and 70%). In the restart close run the channel testbench alone caught two control mutants, among them a ``CTRL`` write that no longer drops a pending freeze.
+An extra bench counts in the draw and in coverage but not at a release, where the chip testbench alone gives 26 of 30 and 17 of 20 (86.7% and 85%, as the sign-off notes; the limits are 85% and 70%). The ``--release`` run on the same layout proved the MTIE clock gate held by reset equivalent, which the channel testbench catches, and counted 18 of 20 (90%). In the whole restart run the channel testbench alone caught two mutants of each set: ``u_mtie.pipe_valid`` without reset and ``frame_settling`` with ``phase != 0`` stuck at 1 (a request answered one cycle late after the frame in flight ends), and the MTIE clock gate held by reset and ``frame_settling`` with ``phase <= 14`` stuck at 0. A first function-only run of this draw, before the chip testbench read ``RECORD_COUNT`` after a restart, gave the chip testbench alone 25 of 30 (83.3%), below the release bar, since a restart's own close left uncounted (``restart_closes`` with ``count != 0`` stuck at 0) was caught by the channel testbench only.
 
 Two checks were added to the channel testbench for this.
 Every accepted write of ``CTRL`` that restarts lock or changes the calibration bit must find ``ev_ready`` low in the cycle of its ``cfg_ack`` (Lohja-TIA interface, Register rules).
@@ -260,6 +260,9 @@ Each mutant below was applied by hand to a copy of the RTL outside the repositor
    * - ``control_write`` with ``state == IDLE`` inverted (chip, ``u_ch0``)
      - ``(state != IDLE)`` in ``control_write`` of ``tia_registers``
      - ``ev_ready`` high in the cycle of ``cfg_ack`` at the restart and at both calibration changes of the short reset phase
+   * - ``write_q`` forced to 0 while a request waits (chip, ``u_ch0``)
+     - in the ``if (!waiting)`` block of ``tia_registers``, ``write_q`` set to 0 while the request waits, so a held write becomes a read
+     - restart_requests: ``CTRL`` 0x05 where 0x01 was written after a restart with a pending freeze; restart_whole: ``PERIOD_LEN`` 0x3e8 after a write of 0x3e7 at phase 14 of the frame in flight
    * - ``bist_done`` set early (chip, ``u_ch1``)
      - ``bist_done`` set in the ``LEAVE`` state of ``tia_bist`` while the last SRAM still holds its BIST port
      - bist: ``STATUS`` 0x00000040 (BIST running) in the first read after ``bist_done`` rose, expected 0
@@ -285,7 +288,7 @@ In the chip's draw:
 * ``length_q[5]`` of the transmitter stuck at 1. The register holds the record length L, which is 42 at N = 6 (binary 101010), and bit 5 is 1 for every N from 6 to 10 (interface, Result record).
 * ``u_ch0.u_square.valid_q`` without reset. The channel's ``rst_n`` comes from ``channel_reset_q``, which stays low for at least three core edges after any pulse on the ``rst_n`` pad (plan, Resets), and ``valid_q`` takes its request, held at 0 in reset, at the first of them. At the channel's own ports the single-edge reset flushes it as well, and a copy with this change passes the channel testbench.
 * ``u_ch1.u_bist.bist_done`` set early, which the channel testbench catches. At the pins the chip takes the same pass bits and reports done a few core cycles early. The host reads the done bit through the TAP or the host link, neither of which resolves core cycles, and the interface gives the BIST time only as about 20,600 cycles (Test access port).
-* ``u_ch0.u_registers.control_write`` with ``state == IDLE`` inverted, which the channel testbench catches. An event that waits at the channel in the cycle of the acknowledge is then taken before the discontinuity instead of after it. A write has no answer at the pins (interface, Request packets), so the host cannot place an event against the acknowledge, and the pins allow either order.
+* ``u_ch0.u_registers.write_q`` forced to 0 while a register request waits for a settling restart, which the channel testbench catches. A write held that way becomes a read. The wait ends at most 14 core cycles after the restart's answer, and a write packet reaches the channel at least 22 core cycles after it, so no host sequence at the pins reaches the window; the chip testbench's back-to-back restart and ``PERIOD_LEN`` write passes on the mutant.
 * ``drain_q`` of the result buffer's March engine counting in every state. The drain after the last element then lasts one to four cycles instead of three, the compare of the last read still comes before done, and the run ends with the same pass bit a cycle or two early or late, which the pins do not resolve either.
 
 A probe for the ``cal_pending`` survivor found a weakness of the design.
@@ -312,10 +315,14 @@ Known weaknesses
 * The channel bench does not read tables while the edge pipeline runs, and runs N = 7 to 9 only through the top-level build at N = 6.
 * The four-state check of the final netlists (``make gl-xcheck``) probes every register of both netlists after an idle reset and again after traffic, except the scan chains' lockup latches and the two groups of data registers that the plan allows an unknown value (Resets, Data registers after reset). Registers without a reset are not probed at all, and the registers that load from an SRAM read register in every cycle are checked only at the core edges at which their qualifier is set. Each exception is named in ``tb/xcheck/probes.py``, and a name that the netlist lacks stops the check. The traffic is short: both channels are calibrated from four events each and then take twelve events each, which gives the two records per channel that are checked bit by bit on ``hl_out_data``. Qualified reads reach MTIE intervals with m(k) up to 8 and TDEV intervals with m(k) up to 2 only, and no BIST run, no reset in traffic and no host table read is simulated in four states. The RTL check (``make xcheck-reset``) runs the same bench but probes only the registers with a reset behind the control outputs. The netlist check failed on a channel netlist with the reset of ``u_calibration.table_valid`` removed (642 register bits unknown after idle) and on one with ``u_mtie.range_valid`` held at 1 (192 unknown bits in the first record of each channel).
 * Up to commit 501f121 (release 1.0) the flow did not give the same layout in every checkout or environment: the channel's scan stitch removed the scan outputs' tie cells in the order of a sort of object handles, which follow memory addresses (layout reproducibility record). From 8424b7f the stitch and both ECOs take nets in name order. In release 1.0.1 two clean builds in different folders and environments gave the same databases of both levels byte for byte through the chip's final database, and the release run on an AMD machine gave the channel's figures of an earlier pair on an Intel one. The second build was not signed off, and no build at another thread count was compared.
-* The channel's ECO delays only hold paths below 0.02 ns at the fast corner, with a delay cell before the endpoint pin, so the margin left can be about that: +0.020 ns in the repair run after six delay cells, and +0.026 ns in the restart close run, where no path was below 0.02 ns. Before the ECO had a hold step, the flow's repair alone left +0.021 ns in the release 1.0.1 run and +0.017 ns in release 1.0's.
-* The register view of a host calibration change that waits for its null frame (``STATUS[0]`` to ``[3]`` and ``CAL_COUNT`` showing the clear or conversion that the new mode starts) is covered by no test with a frame in progress: the channel bench's calibration case offers no event around the change, so its null frame follows at once and the view and the registers agree within a few cycles.
-* Two of the five cases around a restart take an event one or two cycles before the restart is decoded. One checks that the freeze waits for that sample's TIE (``TIE_INDEX`` 6 after a record of six), which a copy of the RTL without the wait failed. The other writes ``CTRL`` in the cycle after the answer and checks that no freeze is left behind, which a copy that keeps the freeze failed; at the ports it cannot tell a dropped freeze from one done and then cleared. No case checks when the freeze first shows in ``CTRL``, and none reads the TIE ring. The close case holds ``res_ready`` high, since at half rate the restart's record is still in the bank when the close request's record closes and the second one is lost, as the interface allows.
-* The capture port registers of the chip can sit near the sign-off's port-skew limit: 0.200 ns of 0.5 ns at the slow corner in the restart close run, 0.194 ns in the repair run, but 0.475 ns in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's and 0.478 ns on route 19.
+* The channel's ECO delays only hold paths below 0.02 ns at the fast corner, with a delay cell before the endpoint pin, so the margin left can be about that: +0.020 ns in the repair run after six delay cells, +0.026 ns in the restart close run, where no path was below 0.02 ns, and +0.014 ns in the whole restart run after 30 delay cells, on an endpoint that the route's parasitics put above 0.02 ns. Before the ECO had a hold step, the flow's repair alone left +0.021 ns in the release 1.0.1 run and +0.017 ns in release 1.0's.
+* The register view of a host calibration change that waits for its null frame is tested with a frame in progress only for ``STATUS[4:0]`` after ``CTRL[1]`` is set, at an empty calibration total, so ``STATUS[3]`` and ``CAL_COUNT`` are not checked there with a nonzero count, and the view while calibration is left is not tested with a frame in progress.
+* The cases of a restart seen whole (phase ``restart_whole``) take the event one or three cycles before the restart is decoded, and one request per restart. The ``PERIOD_LEN`` case writes 1 only, the ``LOOP`` case changes only the averaging shift (4 to 0) and compares two records word for word rather than against the model, and no case writes ``LOCK_LIMIT`` or ``CAL_SHIFT`` after a restart or tests the scale of a conversion against the ``CAL_SHIFT`` of the change's answer. The BIST case restarts once, about 3,000 cycles into the run. The timing case derives the frame phase from the cycle of the transfer, never from the design, and none of its restarts sets ``CTRL[3]``, so the wait for a freeze to reach ``CTRL`` is not timed.
+* Host table reads after a restart are not held: a TIE, tree or prefix read answered before the frame in flight writes its entry returns the old value, which the interface allows (When requests meet, second row).
+* The chip bench cannot reach a register write that waits for a settling restart: a write packet reaches the channel at least 22 core cycles after the restart's answer, and the wait ends at most 14 cycles after it. The channel bench catches a held write turned into a read.
+* The phase ``short reset`` reports its verdict but is not in the list of phases that ``scripts/bench_intervals.sh`` judges one by one, since its name holds a space; its errors still fail the run's overall verdict.
+* Two of the five cases around a restart take an event one or two cycles before the restart is decoded. One checks that the freeze waits for that sample's TIE (``TIE_INDEX`` 6 after a record of six), which a copy of the RTL without the wait failed. The other writes ``CTRL`` in the cycle after the answer and checks that no freeze is left behind, which a copy that keeps the freeze failed; at the ports it cannot tell a dropped freeze from one done and then cleared. The phase ``restart_whole`` reads ``CTRL``, ``STATUS`` and ``TIE_INDEX`` in the requests right after such a restart, and no case reads the TIE ring. The close case holds ``res_ready`` high, since at half rate the restart's record is still in the bank when the close request's record closes and the second one is lost, as the interface allows.
+* The capture port registers of the chip can sit near the sign-off's port-skew limit: 0.199 ns of 0.5 ns at the slow corner in the whole restart run, 0.200 ns in the restart close run, 0.194 ns in the repair run, but 0.475 ns in the release 1.0.1 run (``frame_q`` after the ``cap_clk`` register mean), 0.469 ns in release 1.0's and 0.478 ns on route 19.
 * The sign-off's count of excepted endpoints took the input pins of antenna diodes on the reset nets (5,945 on route 19, 5,941 on release 1.0's layout), so the record check followed the router's diodes. Since 501f121 the reset exceptions end at the clocks, and no diode pin is under an exception: 5,905 on release 1.0's layout and on release 1.0.1's.
 * ``ev_data`` of the crossing FIFOs has no reset, while the plan's first text, like the architecture it follows, listed it among the registers that the FIFO's side clears synchronously. The channel takes ``ev_data`` only with ``ev_valid``, which does clear synchronously, so no partial clear can reach it; the RTL is frozen and was left as it is, and the plan now states the register as built (Resets).
 * Setting ``CTRL[1]`` and clearing it again before the next null frame is not defined by the specification, and the design then converts the calibration table at one acknowledge timing and leaves it untouched at the others (Mutants, Survivors left). No test covers the case.

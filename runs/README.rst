@@ -188,6 +188,16 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - 0 router markers, 0 deck markers, LVS clean
      - 2208.00 x 895.86 um
      - restart_close_run.rst
+   * - tia_channel
+     - whole restart run (a restart acts as a whole at its answer, 5177bb0; ECO reroutes split nets, d468d61; files of 7e62fca, 12 threads)
+     - ECO, GDS, full sign-off with ``--record``: SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
+     - +0.122 (sign-off, extracted, slow; ``u_registers``' ``lock_limit[1]`` into ``u_loop``'s ``restart``); -0.418 before the ECO
+     - 0
+     - +0.014 fast (30 delay cells)
+     - 0
+     - 0 router markers, 0 deck markers, LVS clean
+     - 2208.00 x 895.86 um
+     - restart_whole_run.rst
    * - tia_chip
      - first on the channel abstract
      - detailed placement
@@ -418,7 +428,17 @@ Each row names its record, which gives the tool's lines, the diagnosis and the f
      - DRC 3 of 3, LVS clean, antenna clean
      - core 2388.96 um at 52.1%, die 3175.20 um
      - restart_close_run.rst
+   * - tia_chip
+     - whole restart run (flow of the restart close run on the whole restart channel, files of 7e62fca, 12 threads)
+     - ECO, filled and sealed GDS; full sign-off with ``--record``: SIGNOFF OPEN, 29 passed, only the routing tool row open; own checks pass; hand-off package
+     - +0.123 func, capture and bist (``u_event_fifo1``'s ``read_binary_q[2]`` into ``ev_data[5]``), +0.445 at ``tdo``; +0.028 before the ECO
+     - 0
+     - +0.216 slow, +0.065 fast
+     - 0
+     - DRC 3 of 3, LVS clean, antenna clean
+     - core 2388.96 um at 52.1%, die 3175.20 um
+     - restart_whole_run.rst
 
- ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (restart close run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (restart close run).
+ ``images/tia_channel_placed.png`` (run 6), ``images/tia_channel_routed.png`` (whole restart run), ``images/tia_chip_placed.png`` (route 2) and ``images/tia_chip_routed.png`` (whole restart run).
 
 Other records: ``layout_reproducibility.rst`` (pairs of builds in different environments, 2026-12-23), ``tia_channel_constraints.rst``, ``tia_chip_power_grid.rst``, ``tia_chip_forwarded_clock.rst``, ``tia_chip_global_place.rst``, ``tia_chip_capture_clock.rst``.
