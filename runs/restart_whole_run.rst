@@ -169,7 +169,8 @@ Figures
 Hand-off
 --------
 
-``make handoff`` wrote the package from this build once this record was committed.
+``make handoff`` wrote the package of 43 files from this build; its manifest names commit bd5b3cb with a clean tree,
+``tia_channel`` SIGNOFF PASS (28 passed) and ``tia_chip`` SIGNOFF OPEN (29 passed, open: routing).
 
 The channel's ECO stage ran as part of the flow, with the step added in this run, and no patch was applied to a
 routed database outside it, so no ECO or metal-change script became unneeded.
