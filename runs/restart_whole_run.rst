@@ -170,7 +170,8 @@ Hand-off
 --------
 
 ``make handoff`` wrote the package of 43 files from this build; its manifest names commit bd5b3cb with a clean tree,
-``tia_channel`` SIGNOFF PASS (28 passed) and ``tia_chip`` SIGNOFF OPEN (29 passed, open: routing).
+``tia_channel`` SIGNOFF PASS (28 passed) and ``tia_chip`` SIGNOFF OPEN (29 passed, open: routing). A fresh clone of
+dd2c11b with an empty HOME passed ``.ci/run``, 12 of 12 in 1,305 s.
 
 The channel's ECO stage ran as part of the flow, with the step added in this run, and no patch was applied to a
 routed database outside it, so no ECO or metal-change script became unneeded.
